@@ -6,8 +6,9 @@ faults that they could show with a concrete failing case. Findings 1 to 13 are t
 of the fixed plan added cases 14 to 19. The design specification and the interface specification carry
 every fix below.
 
-The bench runs named here are runs of the top-level testbench. A run marked as planned or not yet run has
-not been made.
+The last column names the run that covers each case, either a run of the top-level testbench or a
+layout or sign-off run. Whether it has passed is recorded in the run table, not here. A run marked as
+planned or not yet run is not yet part of the flow.
 
 .. list-table::
    :header-rows: 1
