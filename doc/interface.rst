@@ -339,7 +339,8 @@ ends the pass. The following are errors. Each sets the frame's error flag, and t
 In the query phase, a beat whose frame number differs from the frame's is taken and discarded with its
 ``qry_tlast``. This drains centroids left over from a frame that a reset cut short. A beat of the frame
 with the end marker set ends the phase without a result. Every other beat is a centroid, and receives
-exactly one result, in the order of the centroids.
+exactly one result, in the order of the centroids. Once the beat with ``qry_tlast`` or the end marker has
+been taken, ``qry_tready`` stays low until the next frame's query phase.
 
 Results of a frame with the error flag have the right tags, order and error bit, but their counts and
 indices are not specified beyond a count of at most K.
