@@ -1,0 +1,97 @@
+// Finished lists as result beats, one to three a list, all written in one cycle.
+// Beats leave one a cycle while the registered ready is high. Every beat sent, and every
+// reserved beat that a short list did not need, is released back to the walker.
+module bqu_result_queue #(
+  parameter int DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic             list_done,
+  input  logic [5:0]       list_count,
+  input  logic [32*16-1:0] list_index,
+  input  logic [15:0]      list_tag,
+  input  logic             list_error,
+  input  logic [1:0]       list_reserve,
+
+  input  logic             send_enable,
+  output logic             send,
+  output logic [255:0]     head_data,
+  output logic             head_last,
+
+  output logic [1:0]       release_count
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W   = $clog2(DEPTH + 1);
+
+  logic [255:0]         beat [3];
+  logic [1:0]           beats;
+  logic [256:0]         storage [DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   stored_count;
+
+  // Beat format
+  assign beat[0] = {list_index[14*16-1:0], 9'd0, list_error, list_count, list_tag};
+  assign beat[1] = list_index[30*16-1:14*16];
+  assign beat[2] = {224'd0, list_index[32*16-1:30*16]};
+  assign beats   = (list_count <= 6'd14) ? 2'd1 : (list_count <= 6'd30) ? 2'd2 : 2'd3;
+
+  assign send = send_enable && stored_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored_count  <= '0;
+      release_count <= '0;
+    end else begin
+      if (list_done) begin
+        write_pointer <= write_pointer + POINTER_W'(beats);
+      end
+      if (send) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      stored_count  <= stored_count + (list_done ? COUNT_W'(beats) : '0) - COUNT_W'(send);
+      release_count <= (list_done ? list_reserve - beats : 2'd0) + 2'(send);
+    end
+  end
+
+  // Storage, up to three entries written together
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [POINTER_W-1:0] offset;
+    logic                 write;
+    logic                 entry_clk;
+    logic [256:0]         entry_q;
+
+    assign offset = POINTER_W'(e) - write_pointer;
+    assign write  = list_done && offset < POINTER_W'(beats);
+
+    bqu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {offset == POINTER_W'(beats - 2'd1), beat[offset[1:0]]};
+    end
+
+    assign storage[e] = entry_q;
+  end
+
+  assign head_data = storage[read_pointer][255:0];
+  assign head_last = storage[read_pointer][256];
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+    !(list_done && 32'(stored_count) + 32'(beats) > DEPTH))
+    else $error("result queue overflow");
+
+  a_reserve_covers_list : assert property (@(posedge clk) disable iff (reset)
+    !(list_done && list_reserve < beats))
+    else $error("list longer than its reservation");
+
+endmodule
