@@ -1,5 +1,6 @@
 // One distance lane: squared distance of a point to the centroid against the squared radius.
-// Five stages: absolute differences, 8-bit partial squares, whole squares, their sum, compare.
+// Five stages: absolute differences, byte-wide partial products, whole squares, their sum, compare.
+// The cross product of the two bytes is split at its middle so that no stage holds a full 8x8 array.
 // The point's index travels alongside and leaves with the hit flag.
 module bqu_distance_lane (
   input  logic        clk,
@@ -24,7 +25,8 @@ module bqu_distance_lane (
   logic [15:0] index1;
   logic [15:0] high_sq2   [3];
   logic [15:0] low_sq2    [3];
-  logic [15:0] cross2     [3];
+  logic [11:0] cross_high2 [3];
+  logic [11:0] cross_low2  [3];
   logic [15:0] index2;
   logic [31:0] square3    [3];
   logic [15:0] index3;
@@ -74,7 +76,7 @@ module bqu_distance_lane (
     index1     <= in_point[63:48];
   end
 
-  // Stage 2: partial squares of the byte halves
+  // Stage 2: partial products of the bytes
   logic clk2;
 
   bqu_clock_gate u_gate2 (
@@ -88,7 +90,8 @@ module bqu_distance_lane (
     for (int a = 0; a < 3; a++) begin
       high_sq2[a] <= magnitude1[a][15:8] * magnitude1[a][15:8];
       low_sq2[a]  <= magnitude1[a][7:0] * magnitude1[a][7:0];
-      cross2[a]   <= magnitude1[a][15:8] * magnitude1[a][7:0];
+      cross_high2[a] <= magnitude1[a][15:8] * magnitude1[a][7:4];
+      cross_low2[a]  <= magnitude1[a][15:8] * magnitude1[a][3:0];
     end
     index2 <= index1;
   end
@@ -105,7 +108,7 @@ module bqu_distance_lane (
 
   always_ff @(posedge clk3) begin
     for (int a = 0; a < 3; a++) begin
-      square3[a] <= {high_sq2[a], low_sq2[a]} + {7'd0, cross2[a], 9'd0};
+      square3[a] <= {high_sq2[a], low_sq2[a]} + {7'd0, cross_high2[a], 13'd0} + {11'd0, cross_low2[a], 9'd0};
     end
     index3 <= index2;
   end

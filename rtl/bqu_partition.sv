@@ -36,7 +36,7 @@ module bqu_partition #(
 
   localparam int LANE_BITS      = $clog2(LANES);
   localparam int RESULT_DEPTH   = 8;
-  localparam int CONTROL_STAGES = 8;
+  localparam int CONTROL_STAGES = 9;
   localparam int CONTROL_WIDTH  = 1 + 1 + 16 + 1 + 2;
 
   // Scan chains are stitched after placement
@@ -235,9 +235,9 @@ module bqu_partition #(
   // Beat control from the walker to the compactor
   logic [CONTROL_STAGES:0] control_valid;
   logic [CONTROL_WIDTH-1:0] control [CONTROL_STAGES+1];
-  logic [LANE_BITS-1:0]    read_bank [2];
-  logic [LANE_BITS:0]      read_count [2];
-  logic [47:0]             centroid [3];
+  logic [LANE_BITS-1:0]    read_bank [3];
+  logic [LANE_BITS:0]      read_count [3];
+  logic [47:0]             centroid [4];
 
   assign control_valid[0] = beat_valid;
   assign control[0]       = {beat_first, beat_last, beat_tag, beat_error, beat_reserve};
@@ -255,12 +255,15 @@ module bqu_partition #(
       control[s] <= control[s-1];
     end
     read_bank[0]  <= beat_slot[LANE_BITS-1:0];
-    read_bank[1]  <= read_bank[0];
     read_count[0] <= beat_count;
-    read_count[1] <= read_count[0];
     centroid[0]   <= beat_centroid;
-    centroid[1]   <= centroid[0];
-    centroid[2]   <= centroid[1];
+    for (int s = 1; s < 3; s++) begin
+      read_bank[s]  <= read_bank[s-1];
+      read_count[s] <= read_count[s-1];
+    end
+    for (int s = 1; s < 4; s++) begin
+      centroid[s] <= centroid[s-1];
+    end
   end
 
   // Rotator
@@ -273,9 +276,9 @@ module bqu_partition #(
     .clk       (clk_core),
     .reset     (reset),
     .scan_en   (scan_en),
-    .in_valid  (control_valid[2]),
-    .in_bank   (read_bank[1]),
-    .in_count  (read_count[1]),
+    .in_valid  (control_valid[3]),
+    .in_bank   (read_bank[2]),
+    .in_count  (read_count[2]),
     .bank_data (bank_data),
     .lane_valid(lane_valid),
     .lane_data (lane_data)
@@ -292,7 +295,7 @@ module bqu_partition #(
       .scan_en  (scan_en),
       .in_valid (lane_valid[i]),
       .in_point (lane_data[64*i +: 64]),
-      .centroid (centroid[2]),
+      .centroid (centroid[3]),
       .radius_sq(radius_sq_q),
       .hit      (hit[i]),
       .index    (hit_index[16*i +: 16])
@@ -306,13 +309,13 @@ module bqu_partition #(
   logic [15:0]      list_tag;
   logic             list_error;
   logic [1:0]       list_reserve;
-  logic             first8;
-  logic             last8;
-  logic [15:0]      tag8;
-  logic             error8;
-  logic [1:0]       reserve8;
+  logic             lane_first;
+  logic             lane_last;
+  logic [15:0]      lane_tag;
+  logic             lane_error;
+  logic [1:0]       lane_reserve;
 
-  assign {first8, last8, tag8, error8, reserve8} = control[CONTROL_STAGES];
+  assign {lane_first, lane_last, lane_tag, lane_error, lane_reserve} = control[CONTROL_STAGES];
 
   bqu_compactor #(
     .LANES(LANES)
@@ -322,11 +325,11 @@ module bqu_partition #(
     .scan_en     (scan_en),
     .k_limit     (k_limit),
     .in_valid    (control_valid[CONTROL_STAGES]),
-    .in_first    (first8),
-    .in_last     (last8),
-    .in_tag      (tag8),
-    .in_error    (error8),
-    .in_reserve  (reserve8),
+    .in_first    (lane_first),
+    .in_last     (lane_last),
+    .in_tag      (lane_tag),
+    .in_error    (lane_error),
+    .in_reserve  (lane_reserve),
     .in_hit      (hit),
     .in_index    (hit_index),
     .list_done   (list_done),

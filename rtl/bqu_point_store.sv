@@ -2,7 +2,8 @@
 // A scatter write goes to one macro. A read beat takes LANES consecutive slots from any start,
 // one slot from every bank: banks below the start's bank read the next bank row. Writes and reads
 // never meet because the scatter and query phases are exclusive, so each macro's single port is
-// shared by a mux. Bank data is registered right at the macro outputs, in bank order.
+// shared by a mux. Requests are registered before the macros and bank data right at their outputs,
+// so read data arrives three cycles after the request, in bank order.
 module bqu_point_store #(
   parameter int LANES = 8
 ) (
@@ -50,11 +51,19 @@ module bqu_point_store #(
     logic [LANE_BITS-1:0]  lane;
     logic                  lane_used;
     logic                  read_enable;
-    logic [BANK_BITS-1:0]  row;
     logic                  write_enable;
+    logic [BANK_BITS-1:0]  row;
     logic [BANK_BITS-1:0]  address;
-    logic [MACRO_BITS-1:0] macro_q;
+
+    logic [MACROS-1:0]     request_ce;
+    logic                  request_we;
+    logic                  request_read;
+    logic [7:0]            request_address;
+    logic [63:0]           request_data;
+    logic [MACRO_BITS-1:0] request_macro;
+
     logic                  read_q;
+    logic [MACRO_BITS-1:0] macro_q;
     logic [63:0]           macro_data [MACROS];
     logic [63:0]           data_q;
 
@@ -67,18 +76,47 @@ module bqu_point_store #(
     assign write_enable = write_valid && write_bank == LANE_BITS'(b);
     assign address      = write_valid ? write_row : row;
 
+    // Request register beside the bank's macros
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        request_ce   <= '0;
+        request_read <= 1'b0;
+      end else begin
+        for (int h = 0; h < MACROS; h++) begin
+          request_ce[h] <= (write_enable || (read_enable && !write_valid))
+                        && address[BANK_BITS-1 -: MACRO_BITS] == MACRO_BITS'(h);
+        end
+        request_read <= read_enable && !write_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      request_we      <= write_enable;
+      request_address <= address[7:0];
+      request_macro   <= address[BANK_BITS-1 -: MACRO_BITS];
+    end
+
+    logic write_clk;
+
+    bqu_clock_gate u_write_gate (
+      .clk      (clk),
+      .enable   (write_enable),
+      .scan_en  (scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      request_data <= write_data;
+    end
+
     for (genvar h = 0; h < MACROS; h++) begin : g_half
-      logic selected;
-
-      assign selected = address[BANK_BITS-1 -: MACRO_BITS] == MACRO_BITS'(h);
-
       bqu_sram_256x64 u_sram (
         .clk        (clk),
         .reset      (test_reset),
-        .ce         ((write_enable || read_enable) && selected),
-        .we         (write_enable),
-        .addr       (address[7:0]),
-        .wdata      (write_data),
+        .ce         (request_ce[h]),
+        .we         (request_we),
+        .addr       (request_address),
+        .wdata      (request_data),
         .rdata      (macro_data[h]),
         .bist_active(bist_active),
         .bist_we    (bist_we),
@@ -95,12 +133,12 @@ module bqu_point_store #(
       if (reset) begin
         read_q <= 1'b0;
       end else begin
-        read_q <= read_enable && !write_valid;
+        read_q <= request_read;
       end
     end
 
     always_ff @(posedge clk) begin
-      macro_q <= address[BANK_BITS-1 -: MACRO_BITS];
+      macro_q <= request_macro;
     end
 
     // Output register, loaded only after a read

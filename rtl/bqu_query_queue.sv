@@ -1,7 +1,7 @@
 // Partition query FIFO with a registered head.
-// On the way in, every row's start and end slots become a length and a non-empty flag, so the
-// walker only picks rows. The head register takes the oldest stored entry, or the input directly
-// when nothing is stored. The room output follows the flow-control rule of the query port: it is
+// On the way in, every row's start and end slots become a length and a non-empty flag, registered
+// once, so the walker only picks rows. The head register takes the oldest stored entry, or the
+// prepared query directly when nothing is stored. The room output follows the flow-control rule of the query port: it is
 // high only while at least six more queries fit than have been received.
 module bqu_query_queue #(
   parameter int DEPTH = 8
@@ -31,6 +31,8 @@ module bqu_query_queue #(
   localparam int ROOM_BEATS  = 6;
 
   logic [ENTRY_WIDTH-1:0] in_entry;
+  logic                   prepared_valid;
+  logic [ENTRY_WIDTH-1:0] prepared;
   logic [107:0]           in_start;
   logic [116:0]           in_length;
   logic [8:0]             in_nonempty;
@@ -62,14 +64,37 @@ module bqu_query_queue #(
 
   assign in_entry = {in_nonempty, in_length, in_start, in_data[64], in_data[63:48], in_data[47:0]};
 
+  // Prepared query register
+  logic prepared_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prepared_valid <= 1'b0;
+    end else begin
+      prepared_valid <= in_valid;
+    end
+  end
+
+  bqu_clock_gate u_prepared_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(prepared_clk)
+  );
+
+  always_ff @(posedge prepared_clk) begin
+    prepared <= in_entry;
+  end
+
   // Flow control
   assign head_free    = !head_valid || pop;
   assign stored_any   = stored_count != '0;
   assign from_storage = head_free && stored_any;
-  assign bypass       = head_free && !stored_any && in_valid;
+  assign bypass       = head_free && !stored_any && prepared_valid;
   assign head_load    = from_storage || bypass;
-  assign store_write  = in_valid && !bypass;
-  assign received     = (COUNT_W+1)'(stored_count) + (COUNT_W+1)'(head_valid) + (COUNT_W+1)'(in_valid);
+  assign store_write  = prepared_valid && !bypass;
+  assign received     = (COUNT_W+1)'(stored_count) + (COUNT_W+1)'(head_valid)
+                      + (COUNT_W+1)'(prepared_valid) + (COUNT_W+1)'(in_valid);
   assign room         = (COUNT_W+1)'(DEPTH + 1) - received >= (COUNT_W+1)'(ROOM_BEATS);
 
   always_ff @(posedge clk) begin
@@ -80,7 +105,7 @@ module bqu_query_queue #(
       stored_count  <= '0;
     end else begin
       if (head_free) begin
-        head_valid <= stored_any || in_valid;
+        head_valid <= stored_any || prepared_valid;
       end
       if (store_write) begin
         write_pointer <= write_pointer + 1'b1;
@@ -99,13 +124,13 @@ module bqu_query_queue #(
 
     bqu_clock_gate u_gate (
       .clk      (clk),
-      .enable   (in_valid && write_pointer == POINTER_W'(e)),
+      .enable   (prepared_valid && write_pointer == POINTER_W'(e)),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= in_entry;
+      entry_q <= prepared;
     end
 
     assign storage[e] = entry_q;
@@ -122,7 +147,7 @@ module bqu_query_queue #(
   );
 
   always_ff @(posedge head_clk) begin
-    head <= stored_any ? storage[read_pointer] : in_entry;
+    head <= stored_any ? storage[read_pointer] : prepared;
   end
 
   assign head_centroid = head[47:0];

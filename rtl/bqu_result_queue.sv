@@ -77,7 +77,7 @@ module bqu_result_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {offset == POINTER_W'(beats - 2'd1), beat[offset[1:0]]};
+      entry_q <= {offset == POINTER_W'(beats - 2'd1), offset[1] ? beat[2] : offset[0] ? beat[1] : beat[0]};
     end
 
     assign storage[e] = entry_q;
