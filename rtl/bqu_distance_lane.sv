@@ -23,12 +23,12 @@ module bqu_distance_lane (
 
   logic [15:0] magnitude1 [3];
   logic [15:0] index1;
-  logic [15:0] high_sq2   [3];
-  logic [15:0] low_sq2    [3];
+  logic [14:0] high_sq2   [3];
+  logic [14:0] low_sq2    [3];
   logic [11:0] cross_high2 [3];
   logic [11:0] cross_low2  [3];
   logic [15:0] index2;
-  logic [31:0] square3    [3];
+  logic [30:0] square3    [3];
   logic [15:0] index3;
   logic [33:0] sum4;
   logic [15:0] index4;
@@ -86,10 +86,16 @@ module bqu_distance_lane (
     .gated_clk(clk2)
   );
 
+  // Bit 1 of a square is always zero and bit 0 equals the root's bit 0, so neither is taken
+  // from the product
   always_ff @(posedge clk2) begin
     for (int a = 0; a < 3; a++) begin
-      high_sq2[a] <= magnitude1[a][15:8] * magnitude1[a][15:8];
-      low_sq2[a]  <= magnitude1[a][7:0] * magnitude1[a][7:0];
+      logic [15:0] high_square;
+      logic [15:0] low_square;
+      high_square  = magnitude1[a][15:8] * magnitude1[a][15:8];
+      low_square   = magnitude1[a][7:0] * magnitude1[a][7:0];
+      high_sq2[a] <= {14'(high_square >> 2), magnitude1[a][8]};
+      low_sq2[a]  <= {14'(low_square >> 2), magnitude1[a][0]};
       cross_high2[a] <= magnitude1[a][15:8] * magnitude1[a][7:4];
       cross_low2[a]  <= magnitude1[a][15:8] * magnitude1[a][3:0];
     end
@@ -108,7 +114,11 @@ module bqu_distance_lane (
 
   always_ff @(posedge clk3) begin
     for (int a = 0; a < 3; a++) begin
-      square3[a] <= {high_sq2[a], low_sq2[a]} + {7'd0, cross_high2[a], 13'd0} + {11'd0, cross_low2[a], 9'd0};
+      logic [31:0] square;
+      square      = {high_sq2[a][14:1], 1'b0, high_sq2[a][0], low_sq2[a][14:1], 1'b0, low_sq2[a][0]}
+                  + {7'd0, cross_high2[a], 13'd0}
+                  + {11'd0, cross_low2[a], 9'd0};
+      square3[a] <= {30'(square >> 2), low_sq2[a][0]};
     end
     index3 <= index2;
   end
@@ -124,7 +134,9 @@ module bqu_distance_lane (
   );
 
   always_ff @(posedge clk4) begin
-    sum4   <= {2'b00, square3[0]} + {2'b00, square3[1]} + {2'b00, square3[2]};
+    sum4   <= {2'b00, square3[0][30:1], 1'b0, square3[0][0]}
+            + {2'b00, square3[1][30:1], 1'b0, square3[1][0]}
+            + {2'b00, square3[2][30:1], 1'b0, square3[2][0]};
     index4 <= index3;
   end
 

@@ -37,23 +37,23 @@ module bqu_range_walker #(
   localparam int LANE_BITS = $clog2(LANES);
   localparam int CREDIT_W  = $clog2(RESULT_DEPTH + 1);
 
-  logic [107:0]          rows_start;
-  logic [116:0]          rows_length;
-  logic [8:0]            pending;
+  logic [95:0]           rows_start;
+  logic [103:0]          rows_length;
+  logic [8:1]            pending;
   logic [12:0]           remaining;
   logic [CREDIT_W-1:0]   credits;
 
   logic                  row_more;
   logic                  query_end;
-  logic [8:0]            pending_pick;
+  logic [8:1]            pending_pick;
   logic [8:0]            head_pick;
   logic [11:0]           pending_start;
   logic [12:0]           pending_length;
   logic [11:0]           head_first_start;
   logic [12:0]           head_first_length;
 
-  // Row selection
-  assign pending_pick = pending & (~pending + 9'd1);
+  // Row selection. Row 0 is only ever the first row of a query, so the copy holds rows 1 to 8.
+  assign pending_pick = pending & (~pending + 8'd1);
   assign head_pick    = head_nonempty & (~head_nonempty + 9'd1);
 
   always_comb begin
@@ -61,9 +61,11 @@ module bqu_range_walker #(
     pending_length    = '0;
     head_first_start  = '0;
     head_first_length = '0;
+    for (int r = 1; r < ROWS; r++) begin
+      pending_start     = pending_start     | ({12{pending_pick[r]}} & rows_start[12*(r-1) +: 12]);
+      pending_length    = pending_length    | ({13{pending_pick[r]}} & rows_length[13*(r-1) +: 13]);
+    end
     for (int r = 0; r < ROWS; r++) begin
-      pending_start     = pending_start     | ({12{pending_pick[r]}} & rows_start[12*r +: 12]);
-      pending_length    = pending_length    | ({13{pending_pick[r]}} & rows_length[13*r +: 13]);
       head_first_start  = head_first_start  | ({12{head_pick[r]}}    & head_start[12*r +: 12]);
       head_first_length = head_first_length | ({13{head_pick[r]}}    & head_length[13*r +: 13]);
     end
@@ -93,7 +95,7 @@ module bqu_range_walker #(
       beat_first <= 1'b1;
       beat_slot  <= head_first_start;
       remaining  <= head_first_length;
-      pending    <= head_nonempty & ~head_pick;
+      pending    <= head_nonempty[8:1] & ~head_pick[8:1];
     end else if (beat_valid) begin
       beat_first <= 1'b0;
       if (row_more) begin
@@ -118,8 +120,8 @@ module bqu_range_walker #(
   );
 
   always_ff @(posedge query_clk) begin
-    rows_start    <= head_start;
-    rows_length   <= head_length;
+    rows_start    <= head_start[107:12];
+    rows_length   <= head_length[116:13];
     beat_centroid <= head_centroid;
     beat_tag      <= head_tag;
     beat_error    <= head_error;
