@@ -1,0 +1,12 @@
+# MBIST request, tck to scan_clk
+# In test mode the request still enters u_mbist.u_run_sync, now clocked by scan_clk, and is
+# bounded to one core period as in functional mode.
+set_max_delay 666.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks scan_clk]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks scan_clk]
+
+# MBIST status, scan_clk to tck
+# done passes u_tap.u_done_sync and qualifies the pass bits, bounded as in functional mode.
+set_max_delay 666.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks tck]
+# Asynchronous clocks have no hold relation.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks tck]

@@ -1,0 +1,6 @@
+# Scan chains and enable
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 3000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$tester -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$tester -max 3000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
