@@ -1,0 +1,33 @@
+# Views, corners and the design of one stage
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+source $::env(FLOW_DIR)/settings/$level.tcl
+
+define_corners slow fast
+foreach corner { slow fast } libs [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  foreach lib $libs { read_liberty -corner $corner $lib }
+  # The macros have a typical view only, so both corners share it
+  foreach lib $::env(MACRO_LIBS) { read_liberty -corner $corner $lib }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+
+# A hardened block comes as its abstract and, once written, its timing model
+foreach block $blocks {
+  read_lef $::env(BLOCK_VIEWS)/$block.lef
+  if { [file exists $::env(BLOCK_VIEWS)/$block.lib] } {
+    foreach corner { slow fast } { read_liberty -corner $corner $::env(BLOCK_VIEWS)/$block.lib }
+  }
+}
+
+if { $input_db eq "" } {
+  read_verilog $level_dir/1_synth.v
+  link_design $level
+} else {
+  read_db $level_dir/$input_db
+}
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,161 @@
+# Scan chains by location, after global placement. The flops of a level are cut into
+# bands of equal count along the port edge, and each band is walked in an even number of
+# lanes so that a chain starts and ends near its ports. Where a chain passes from one
+# clock to another, and at the end of every partition chain, a DLLx1 lockup latch is
+# clocked by the flop before it. SDFH has only QN, so every chain inverts at each flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc net_of { iterm name } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc new_cell { master name near } {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation {*}[centre $near]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Free a port net of the tie cell that the RTL left on it
+proc free_port_net { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if { [[$inst getMaster] getType] eq "CORE_TIEHIGH" || [[$inst getMaster] getType] eq "CORE_TIELOW"
+           || [string match TIE* [[$inst getMaster] getName]] } {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  return $net
+}
+
+# Scan flops and their clocks; a flop that several clocks reach takes the first listed
+set domain {}
+foreach clock $scan_domain_clocks {
+  foreach cell [all_registers -clock $clock -cells] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if { ![dict exists $domain $name] } { dict set domain $name $clock }
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [centre $inst] x y
+    set clock [expr { [dict exists $domain $name] ? [dict get $domain $name] : "none" }]
+    lappend flops [list $inst $x $y [lsearch $scan_domain_clocks $clock]]
+  }
+}
+
+# Bands across the port edge; lanes within a band run along the port edge's normal
+if { $scan_port_edge eq "east" } {
+  set across 2
+  set along 1
+  set outward [$die xMax]
+} else {
+  set across 1
+  set along 2
+  set outward [$die yMax]
+}
+set flops [lsort -integer -index $across $flops]
+set total [llength $flops]
+set chains {}
+for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
+  set first [expr { $chain * $total / $scan_chain_count }]
+  set last [expr { ($chain + 1) * $total / $scan_chain_count - 1 }]
+  set band [lrange $flops $first $last]
+  set low [lindex $band 0 $across]
+  set high [lindex $band end $across]
+  set lanes [expr { max(2, 2 * int(($high - $low) / (2.0 * $scan_lane_width * $dbu))) }]
+  set ordered {}
+  foreach group [lsort -integer -unique [lmap flop $band { lindex $flop 3 }]] {
+    for { set lane 0 } { $lane < $lanes } { incr lane } {
+      set members {}
+      foreach flop $band {
+        if { [lindex $flop 3] != $group } { continue }
+        set index [expr { min($lanes - 1, int(($lanes * ([lindex $flop $across] - $low)) / max(1, $high - $low + 1))) }]
+        if { $index == $lane } { lappend members $flop }
+      }
+      # Even lanes run away from the port edge, odd lanes back towards it
+      set direction [expr { $lane % 2 ? "-increasing" : "-decreasing" }]
+      lappend ordered {*}[lsort -integer $direction -index $along $members]
+    }
+  }
+  lappend chains $ordered
+}
+
+set report [open $level_dir/reports/scan_chains.txt w]
+set order [open $level_dir/scan_chains.tsv w]
+puts $order "chain\tposition\tinstance\tclock"
+set lockups 0
+set chain_index 0
+foreach chain $chains {
+  set port_index [expr { $scan_first_chain + $chain_index }]
+  set previous ""
+  set position 0
+  foreach flop $chain {
+    lassign $flop inst x y group
+    set clock [lindex $scan_domain_clocks $group]
+    if { $previous eq "" } {
+      set source [[$block findBTerm "$scan_in_port\[$port_index\]"] getNet]
+    } else {
+      lassign $previous before before_group
+      set source [net_of [$before findITerm QN] [$before getName]__qn]
+      if { $before_group != $group } {
+        set latch [new_cell $lockup_master scan_lockup_${port_index}_$position $before]
+        [$latch findITerm D] connect $source
+        [$latch findITerm CLK] connect [[$before findITerm CLK] getNet]
+        set source [odb::dbNet_create $block scan_lockup_${port_index}_${position}_q]
+        [$latch findITerm Q] connect $source
+        incr lockups
+      }
+    }
+    [$inst findITerm SI] connect $source
+    puts $order "$port_index\t$position\t[$inst getName]\t$clock"
+    set previous [list $inst $group]
+    incr position
+  }
+
+  lassign $previous last
+  set tail [net_of [$last findITerm QN] [$last getName]__qn]
+  set output [free_port_net "$scan_out_port\[$port_index\]"]
+  if { $scan_end_lockup } {
+    set end_cell [new_cell $lockup_master scan_lockup_${port_index}_end $last]
+    [$end_cell findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$end_cell findITerm D] connect $tail
+    [$end_cell findITerm Q] connect $output
+    incr lockups
+  } else {
+    set end_cell [new_cell $buffer_master scan_out_buffer_$port_index $last]
+    [$end_cell findITerm A] connect $tail
+    [$end_cell findITerm Y] connect $output
+  }
+  puts $report "chain $port_index length [llength $chain] first [[lindex $chain 0 0] getName] last [$last getName]"
+  incr chain_index
+}
+set lengths [lmap chain $chains { llength $chain }]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts $report "flops $total chains [llength $chains] longest $longest shortest $shortest lockups $lockups"
+puts $report [format "imbalance_pct %.3f" [expr { 100.0 * ($longest - $shortest) / $longest }]]
+close $report
+close $order
+puts "Scan: [llength $chains] chains of $shortest to $longest flops, $lockups lockup latches"

@@ -1,0 +1,10 @@
+# The partition as a block of the top: abstract LEF and a slow-corner timing model
+set input_db $::env(PARTITION_ABSTRACT_SOURCE).odb
+source $::env(FLOW_DIR)/load.tcl
+
+set views $::env(BLOCK_VIEWS)
+file mkdir $views
+write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+estimate_parasitics -placement
+write_timing_model -corner slow -library_name ${level}_slow $views/$level.lib
