@@ -100,6 +100,7 @@ define run_picture
 endef
 
 include tools/flow.mk
+include tools/bench.mk
 
 # Stages of one level
 define level_rules
