@@ -1,0 +1,89 @@
+// MBIST sequencer. The TAP's request is synchronized into clk_core, where it starts the
+// partitions' engines and the engine of the eight table macros at once. Done rises when
+// all five engines are done, together with the 72 pass bits that the TAP copies.
+module bqu_mbist_seq (
+  input  logic             clk,
+  input  logic             core_reset,
+  input  logic             run_request,
+  output logic             active,
+
+  // Partitions
+  output logic [3:0]       part_bist_run,
+  input  logic [3:0]       part_bist_done,
+  input  logic [3:0][15:0] part_bist_pass,
+
+  // Table macros
+  output logic             table_bist_active,
+  output logic             table_bist_we,
+  output logic             table_bist_re,
+  output logic [6:0]       table_bist_addr,
+  output logic             table_bist_wbit,
+  output logic             table_bist_ebit,
+  output logic             table_bist_clear,
+  input  logic [7:0]       table_bist_error,
+
+  // Status for the TAP
+  output logic             done,
+  output logic [71:0]      pass
+);
+
+  logic             run_core;
+  logic             run_q;
+  logic [3:0]       part_done_q;
+  logic [3:0][15:0] part_pass_q;
+  logic             engine_done;
+  logic [7:0]       engine_pass;
+
+  bqu_sync u_run_sync (
+    .clk     (clk),
+    .data_in (run_request),
+    .data_out(run_core)
+  );
+
+  assign active = run_core;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      run_q         <= 1'b0;
+      part_bist_run <= '0;
+    end else begin
+      run_q         <= run_core;
+      part_bist_run <= {4{run_core}};
+    end
+  end
+
+  bqu_mbist_engine #(
+    .MACROS    (8),
+    .ADDR_WIDTH(7)
+  ) u_engine (
+    .clk        (clk),
+    .reset      (core_reset),
+    .run        (run_q),
+    .bist_active(table_bist_active),
+    .bist_we    (table_bist_we),
+    .bist_re    (table_bist_re),
+    .bist_addr  (table_bist_addr),
+    .bist_wbit  (table_bist_wbit),
+    .bist_ebit  (table_bist_ebit),
+    .bist_clear (table_bist_clear),
+    .bist_error (table_bist_error),
+    .done       (engine_done),
+    .pass       (engine_pass)
+  );
+
+  // Status: pass[16p + m] for partition p, pass[64 + m] for table macro m
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      part_done_q <= '0;
+      part_pass_q <= '0;
+      done        <= 1'b0;
+      pass        <= '0;
+    end else begin
+      part_done_q <= part_bist_done;
+      part_pass_q <= part_bist_pass;
+      done        <= engine_done && part_done_q == 4'hF;
+      pass        <= {engine_pass, part_pass_q[3], part_pass_q[2], part_pass_q[1], part_pass_q[0]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+// Result merge. Each partition's result beats land in a queue of their own, and the queues
+// are read in the order queries were dealt (0, 1, 2, 3, 0, ...), a whole packet at a time,
+// so results leave in query order. A queue keeps its partition's ready high only while
+// it has room for six beats more than it has received, which covers the beats still
+// in flight over the two register stages each way.
+module bqu_result_merge #(
+  parameter int DEPTH = 6
+) (
+  input  logic              clk,
+  input  logic              reset,
+
+  // Partition results, registered at the pins
+  input  logic [3:0]        part_res_valid,
+  input  logic [3:0][255:0] part_res_data,
+  input  logic [3:0]        part_res_last,
+  output logic [3:0]        part_res_ready,
+
+  // Merged stream to the east slice
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [255:0]      out_data,
+  output logic              out_last,
+  output logic              out_user,
+
+  output logic              result_done,
+  output logic              empty
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [3:0]          pin_valid;
+  logic [3:0][255:0]   pin_data;
+  logic [3:0]          pin_last;
+
+  logic [256:0]        storage [4][DEPTH];
+  logic [3:0][PW-1:0]  write_pointer;
+  logic [3:0][PW-1:0]  read_pointer;
+  logic [3:0][CW-1:0]  count;
+  logic [3:0][CW-1:0]  count_next;
+  logic [3:0][CW-1:0]  received_next;
+  logic [3:0]          pop;
+
+  logic [1:0]          turn;
+  logic                restart;
+  logic [256:0]        head;
+
+  // Pin registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid <= '0;
+    end else begin
+      pin_valid <= part_res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= part_res_data;
+    pin_last <= part_res_last;
+  end
+
+  // Queues
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pop[p]           = out_valid && out_ready && turn == 2'(p);
+      count_next[p]    = count[p] + CW'(pin_valid[p]) - CW'(pop[p]);
+      received_next[p] = count_next[p] + CW'(part_res_valid[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      count          <= '0;
+      part_res_ready <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        count[p]          <= count_next[p];
+        part_res_ready[p] <= (int'(received_next[p]) + 6) <= DEPTH;
+        if (pin_valid[p]) begin
+          write_pointer[p] <= int'(write_pointer[p]) == DEPTH - 1 ? '0 : write_pointer[p] + 1'b1;
+        end
+        if (pop[p]) begin
+          read_pointer[p] <= int'(read_pointer[p]) == DEPTH - 1 ? '0 : read_pointer[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (pin_valid[p] && int'(write_pointer[p]) == e) begin
+          storage[p][e] <= {pin_last[p], pin_data[p]};
+        end
+      end
+    end
+  end
+
+  // Packet order
+  assign head      = storage[turn][read_pointer[turn]];
+  assign out_valid = count[turn] != '0;
+  assign out_data  = head[255:0];
+  assign out_last  = head[256];
+  assign out_user  = restart;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn    <= '0;
+      restart <= 1'b1;
+    end else if (out_valid && out_ready) begin
+      restart <= 1'b0;
+      if (out_last) begin
+        turn <= turn + 2'd1;
+      end
+    end
+  end
+
+  assign result_done = out_valid && out_ready && out_last;
+  assign empty       = count == '0 && pin_valid == '0;
+
+  // A queue never takes more beats than it holds
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (int'(count[p]) + int'(pin_valid[p]) - int'(pop[p]) <= DEPTH)
+          else $error("result queue %0d overrun", p);
+      end
+    end
+  end
+
+endmodule

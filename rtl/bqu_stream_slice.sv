@@ -1,0 +1,72 @@
+// Full register slice for a valid/ready stream: an output register and a skid register,
+// so that neither valid nor ready passes combinationally from one side to the other.
+// The input ready is a register, ANDed with the open level that the phase control
+// gives the port (also a register).
+module bqu_stream_slice #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             open,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+
+  output logic             empty
+);
+
+  logic             main_valid_q;
+  logic [WIDTH-1:0] main_data_q;
+  logic             skid_valid_q;
+  logic [WIDTH-1:0] skid_data_q;
+  logic             ready_q;
+
+  logic             accept;
+  logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             skid_valid_next;
+
+  assign in_ready  = ready_q && open;
+  assign accept    = in_valid && in_ready;
+  assign main_free = !main_valid_q || out_ready;
+  assign main_load = main_free && (skid_valid_q || accept);
+  assign skid_load = !main_free && accept;
+
+  assign skid_valid_next = main_free ? 1'b0 : (skid_valid_q || accept);
+
+  // Valid flags and ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q      <= 1'b0;
+    end else begin
+      if (main_free) begin
+        main_valid_q <= skid_valid_q || accept;
+      end
+      skid_valid_q <= skid_valid_next;
+      ready_q      <= !skid_valid_next;
+    end
+  end
+
+  // Data
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+    if (skid_load) begin
+      skid_data_q <= in_data;
+    end
+  end
+
+  assign out_valid = main_valid_q;
+  assign out_data  = main_data_q;
+  assign empty     = !main_valid_q && !skid_valid_q;
+
+endmodule
