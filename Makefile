@@ -21,7 +21,8 @@ TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # DFFHQx4 has no scan twin. The smallest drive strengths are barred for pin access.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+# DFFASRHQNx1 stays free for the TAP, whose registers reset asynchronously.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(DONT_USE) SDF* ICG* DHL* DLL*
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))

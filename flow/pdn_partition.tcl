@@ -24,6 +24,21 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Every M6 strap becomes part of its supply pin, so that the top can drop vias on it
+set block [ord::get_db_block]
+foreach name { VDD VSS } {
+  set net [$block findNet $name]
+  set pin [odb::dbBPin_create [$block findBTerm $name]]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M6" } { continue }
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  $pin setPlacementStatus FIRM
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -5,7 +5,7 @@ set blocks {}
 
 # Floorplan
 set utilization 0.66
-set aspect_ratio 1.52
+set aspect_ratio 1.44
 set sram_master fakeram_256x64
 set sram_channel 10.0
 set sram_halo 1.0

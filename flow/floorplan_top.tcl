@@ -1,0 +1,190 @@
+# Top floorplan: four partitions in a 2x2 around a vertical spine, a plain channel between
+# the partition rows, and the table macros in two groups either side of the crossing
+set input_db ""
+source $::env(FLOW_DIR)/load.tcl
+
+# The outline is sized for the scan-inserted netlist, so the flops are swapped first
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set row_height 0.27
+set track_step 0.192
+
+proc area_of { master } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }
+}
+
+set partitions {}
+set regfiles {}
+set cell_area 0.0
+set slice_area {west 0.0 east 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if { [$master getName] eq "bqu_partition" } {
+    lappend partitions $inst
+  } elseif { [$master getName] eq $regfile_master } {
+    lappend regfiles $inst
+  } else {
+    set cell_area [expr { $cell_area + [area_of $master] }]
+    if { [string match u_res_slice.* $name] } {
+      dict set slice_area east [expr { [dict get $slice_area east] + [area_of $master] }]
+    } elseif { [string match u_pts_slice.* $name] || [string match u_qry_slice.* $name] } {
+      dict set slice_area west [expr { [dict get $slice_area west] + [area_of $master] }]
+    }
+  }
+}
+set by_name { apply { { a b } { string compare [$a getName] [$b getName] } } }
+set partitions [lsort -command $by_name $partitions]
+set regfiles [lsort -command $by_name $regfiles]
+
+set partition_master [$db findMaster bqu_partition]
+set partition_width [expr { [$partition_master getWidth] / double($dbu) }]
+set partition_height [expr { [$partition_master getHeight] / double($dbu) }]
+set regfile_master_object [$db findMaster $regfile_master]
+set regfile_width [expr { [$regfile_master_object getWidth] / double($dbu) }]
+set regfile_height [expr { [$regfile_master_object getHeight] / double($dbu) }]
+set regfile_area [expr { [llength $regfiles] * $regfile_width * $regfile_height }]
+
+# The north partitions start on a pitch of M4 and M6 tracks, so that their pins stay on
+# the top's tracks. That keeps the channel just under its nominal width.
+set channel_bottom $partition_height
+set channel_top [expr { floor(($partition_height + $partition_channel) / $track_step + 1e-9) * $track_step }]
+set channel [expr { $channel_top - $channel_bottom }]
+proc snap_up { value step } { expr { ceil($value / $step - 1e-9) * $step } }
+set die_height [snap_up [expr { 2 * $partition_height + $channel }] $row_height]
+
+# The stream slices sit in the channel's mouths and the rest of the top logic in the spine
+proc logic_regions { std_area } {
+  global utilization slice_area channel regfile_area die_height
+  set west [snap_up [expr { [dict get $slice_area west] / $utilization / $channel }] 0.432]
+  set east [snap_up [expr { [dict get $slice_area east] / $utilization / $channel }] 0.432]
+  set spine_logic [expr { $std_area - [dict get $slice_area west] - [dict get $slice_area east] }]
+  set spine [snap_up [expr { ($spine_logic / $utilization + $regfile_area) / $die_height }] 0.432]
+  list $spine $west $east
+}
+
+proc lay_out { spine } {
+  global partitions regfiles partition_width partition_height channel_top channel_bottom die_height
+  global regfile_width regfile_height regfile_gap tap_distance regfile_halo
+  set die_width [expr { 2 * $partition_width + $spine }]
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+    -site asap7sc7p5t
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+  # Partitions 0 and 2 as drawn on the west, 1 and 3 mirrored on the east: ports face the spine
+  set east_x [expr { $partition_width + $spine }]
+  foreach inst $partitions {
+    set index [string index [$inst getName] end]
+    set x [expr { $index % 2 ? $east_x : 0 }]
+    set y [expr { $index < 2 ? $channel_top : 0 }]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr { $index % 2 ? "MY" : "R0" }] -exact
+  }
+
+  # Table macros: a 2x2 group north and one south of the crossing, on the spine's edges,
+  # pin edges turned inwards to the dispatch and binning logic between the columns
+  set index 0
+  foreach inst $regfiles {
+    set group [expr { $index / 4 }]
+    set column [expr { $index % 2 }]
+    set level [expr { ($index / 2) % 2 }]
+    set x [expr { $column ? $east_x - $regfile_width : $partition_width }]
+    if { $group == 0 } {
+      set y [expr { $channel_top + $regfile_gap + $level * $regfile_height }]
+    } else {
+      set y [expr { $channel_bottom - $regfile_gap - (2 - $level) * $regfile_height }]
+    }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr { $column ? "R0" : "MY" }] -exact
+    incr index
+  }
+
+  tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $regfile_halo -halo_width_y $regfile_halo
+}
+
+proc remove_taps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_WELLTAP" } { odb::dbInst_destroy $inst }
+  }
+}
+
+# Taps inside the logic regions, which the utilization counts
+proc tap_area { regions } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE_WELLTAP" } { continue }
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1
+      if { $x >= $x0 * $dbu && $x < $x1 * $dbu && $y >= $y0 * $dbu && $y < $y1 * $dbu } {
+        set area [expr { $area + [area_of $master] }]
+        break
+      }
+    }
+  }
+  return $area
+}
+
+proc regions { spine west east } {
+  global partition_width channel_bottom channel_top die_height
+  set die_width [expr { 2 * $partition_width + $spine }]
+  list [list $partition_width 0 [expr { $partition_width + $spine }] $die_height] \
+    [list 0 $channel_bottom $west $channel_top] \
+    [list [expr { $die_width - $east }] $channel_bottom $die_width $channel_top]
+}
+
+# First pass without taps, second with the taps that the first outline needed
+lassign [logic_regions $cell_area] spine west east
+lay_out $spine
+set taps [tap_area [regions $spine $west $east]]
+remove_taps
+lassign [logic_regions [expr { $cell_area + $taps }]] spine west east
+lay_out $spine
+set taps [tap_area [regions $spine $west $east]]
+foreach inst [concat $partitions $regfiles] { $inst setPlacementStatus FIRM }
+set die_width [expr { 2 * $partition_width + $spine }]
+
+# The channel outside its mouths is plain: soft blockages leave it to wires and repeaters
+set blockage [odb::dbBlockage_create $block [expr { round($west * $dbu) }] [expr { round($channel_bottom * $dbu) }] \
+  [expr { round($partition_width * $dbu) }] [expr { round($channel_top * $dbu) }]]
+$blockage setSoft
+set blockage [odb::dbBlockage_create $block [expr { round(($partition_width + $spine) * $dbu) }] \
+  [expr { round($channel_bottom * $dbu) }] [expr { round(($die_width - $east) * $dbu) }] [expr { round($channel_top * $dbu) }]]
+$blockage setSoft
+
+# Ports: streams in at the west mouth, results out at the east mouth, the rest at the
+# north end of the spine
+set west_ports [get_ports {pts_* qry_*}]
+set east_ports [get_ports res_*]
+set north_ports [delete_from_list [get_ports *] [concat $west_ports $east_ports]]
+set_io_pin_constraint -pin_names $west_ports -region left:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names $east_ports -region right:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names $north_ports -region top:$partition_width-[expr { $partition_width + $spine }]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+
+# Utilization as the plan defines it: cells and taps over the logic regions less the macros
+set spine_area [expr { $spine * $die_height }]
+set mouth_area [expr { ($west + $east) * $channel }]
+set free [expr { $spine_area + $mouth_area - $regfile_area }]
+set report [open $level_dir/reports/floorplan.txt w]
+puts $report [format "die_um %.3f x %.3f (aspect %.3f)" $die_width $die_height [expr { $die_width / $die_height }]]
+puts $report [format "partition_um %.3f x %.3f" $partition_width $partition_height]
+puts $report [format "spine_width_um %.3f" $spine]
+puts $report [format "channel_um %.3f" $channel]
+puts $report [format "mouth_west_um %.3f mouth_east_um %.3f" $west $east]
+puts $report [format "macro_area_um2 %.1f (%d x %s)" $regfile_area [llength $regfiles] $regfile_master]
+puts $report [format "std_cell_area_um2 %.1f" $cell_area]
+puts $report [format "tap_area_um2 %.1f" $taps]
+puts $report [format "logic_region_area_um2 %.1f" [expr { $spine_area + $mouth_area }]]
+puts $report [format "utilization_pct %.2f" [expr { 100.0 * ($cell_area + $taps) / $free }]]
+close $report
+
+write_db $level_dir/2_floorplan.odb
+write_def $level_dir/2_floorplan.def
