@@ -1,5 +1,6 @@
 // Finished lists as result beats, one to three a list, all written in one cycle.
-// Beats leave one a cycle while the registered ready is high. Every beat sent, and every
+// Beats leave one a cycle while the registered ready is high. When nothing is stored, a new
+// list's first beat leaves at once and only the rest are stored. Every beat sent, and every
 // reserved beat that a short list did not need, is released back to the walker.
 module bqu_result_queue #(
   parameter int DEPTH = 8
@@ -32,6 +33,9 @@ module bqu_result_queue #(
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   stored_count;
+  logic                 stored_any;
+  logic                 bypass;
+  logic [1:0]           stored_beats;
 
   // Beat format
   assign beat[0] = {list_index[14*16-1:0], 9'd0, list_error, list_count, list_tag};
@@ -39,7 +43,11 @@ module bqu_result_queue #(
   assign beat[2] = {224'd0, list_index[32*16-1:30*16]};
   assign beats   = (list_count <= 6'd14) ? 2'd1 : (list_count <= 6'd30) ? 2'd2 : 2'd3;
 
-  assign send = send_enable && stored_count != '0;
+  // Bypass of an empty queue
+  assign stored_any   = stored_count != '0;
+  assign bypass       = list_done && !stored_any && send_enable;
+  assign stored_beats = beats - 2'(bypass);
+  assign send         = send_enable && (stored_any || list_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -49,12 +57,12 @@ module bqu_result_queue #(
       release_count <= '0;
     end else begin
       if (list_done) begin
-        write_pointer <= write_pointer + POINTER_W'(beats);
+        write_pointer <= write_pointer + POINTER_W'(stored_beats);
       end
-      if (send) begin
+      if (send && !bypass) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      stored_count  <= stored_count + (list_done ? COUNT_W'(beats) : '0) - COUNT_W'(send);
+      stored_count  <= stored_count + (list_done ? COUNT_W'(stored_beats) : '0) - COUNT_W'(send && !bypass);
       release_count <= (list_done ? list_reserve - beats : 2'd0) + 2'(send);
     end
   end
@@ -62,12 +70,14 @@ module bqu_result_queue #(
   // Storage, up to three entries written together
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [POINTER_W-1:0] offset;
+    logic [1:0]           index;
     logic                 write;
     logic                 entry_clk;
     logic [256:0]         entry_q;
 
     assign offset = POINTER_W'(e) - write_pointer;
-    assign write  = list_done && offset < POINTER_W'(beats);
+    assign index  = offset[1:0] + 2'(bypass);
+    assign write  = list_done && offset < POINTER_W'(stored_beats);
 
     bqu_clock_gate u_gate (
       .clk      (clk),
@@ -77,17 +87,17 @@ module bqu_result_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {offset == POINTER_W'(beats - 2'd1), offset[1] ? beat[2] : offset[0] ? beat[1] : beat[0]};
+      entry_q <= {index == beats - 2'd1, index[1] ? beat[2] : index[0] ? beat[1] : beat[0]};
     end
 
     assign storage[e] = entry_q;
   end
 
-  assign head_data = storage[read_pointer][255:0];
-  assign head_last = storage[read_pointer][256];
+  assign head_data = stored_any ? storage[read_pointer][255:0] : beat[0];
+  assign head_last = stored_any ? storage[read_pointer][256] : beats == 2'd1;
 
   a_no_overflow : assert property (@(posedge clk) disable iff (reset)
-    !(list_done && 32'(stored_count) + 32'(beats) > DEPTH))
+    !(list_done && 32'(stored_count) + 32'(stored_beats) > DEPTH))
     else $error("result queue overflow");
 
   a_reserve_covers_list : assert property (@(posedge clk) disable iff (reset)
