@@ -101,6 +101,7 @@
   "spec": "doc/interface.rst",
   "model": "model/bqu_model.py",
   "macros": [
+    "bqu_partition",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],
