@@ -1,9 +1,10 @@
 # Scan chains outside test mode
-# The chain ends and the enable carry nothing while the core clock runs. They are timed
-# against it with no outside delay, so that the chain's first and last registers stay
-# constrained and the layout still builds the enable tree.
+# The chain pins and the enable carry nothing while the core clock runs. They keep a tenth of
+# the period outside, so that every chain end stays timed and the layout still builds the
+# enable tree. Each chain ends on a lockup latch that passes data at the falling edge, so the
+# outputs are timed to that edge.
 set idle_chain [at_mean_arrival clk_core]
-set_input_delay {*}$idle_chain -max 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$idle_chain -max 66.7 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$idle_chain -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$idle_chain -max 0 [get_ports scan_out*]
-set_output_delay {*}$idle_chain -min 0 [get_ports scan_out*]
+set_output_delay {*}$idle_chain -clock_fall -max 66.7 [get_ports scan_out*]
+set_output_delay {*}$idle_chain -clock_fall -min 0 [get_ports scan_out*]
