@@ -200,9 +200,12 @@ module bqu_binning (
   logic [12:0] q3_prefix3;
   logic [12:0] q3_total;
   logic [12:0] running;
-  logic [12:0] prefix_out1;
-  logic [12:0] prefix_out2;
-  logic [12:0] prefix_out3;
+  logic        q4_valid;
+  logic [9:0]  q4_word;
+  logic [12:0] q4_out0;
+  logic [12:0] q4_out1;
+  logic [12:0] q4_out2;
+  logic [12:0] q4_out3;
 
   // Table write registers
   logic [7:0]  write_enable;
@@ -580,17 +583,19 @@ module bqu_binning (
     h3_value <= h2_value;
   end
 
-  // Prefix: counts of a word, pair sums, prefix within the word, then the running sum
+  // Prefix: counts of a word, pair sums, prefix within the word, then the running sum added
   always_ff @(posedge clk) begin
     if (reset) begin
       q1_valid <= 1'b0;
       q2_valid <= 1'b0;
       q3_valid <= 1'b0;
+      q4_valid <= 1'b0;
       running  <= '0;
     end else begin
       q1_valid <= t_prefix;
       q2_valid <= q1_valid;
       q3_valid <= q2_valid;
+      q4_valid <= q3_valid;
       if (phase == PHASE_HIST_DRAIN) begin
         running <= '0;
       end else if (q3_valid) begin
@@ -616,9 +621,13 @@ module bqu_binning (
     q3_total   <= q2_sum01 + q2_sum23;
   end
 
-  assign prefix_out1 = running + q3_prefix1;
-  assign prefix_out2 = running + q3_prefix2;
-  assign prefix_out3 = running + q3_prefix3;
+  always_ff @(posedge clk) begin
+    q4_word <= q3_word;
+    q4_out0 <= running;
+    q4_out1 <= running + q3_prefix1;
+    q4_out2 <= running + q3_prefix2;
+    q4_out3 <= running + q3_prefix3;
+  end
 
   // Table writes: clear, prefix or increment
   always_ff @(posedge clk) begin
@@ -626,8 +635,8 @@ module bqu_binning (
       write_enable <= '0;
     end else if (phase == PHASE_CLEAR) begin
       write_enable <= '1;
-    end else if (q3_valid) begin
-      write_enable <= 8'(1) << (q3_word[2:0] + {q3_word[7:6], 1'b0});
+    end else if (q4_valid) begin
+      write_enable <= 8'(1) << (q4_word[2:0] + {q4_word[7:6], 1'b0});
     end else if (f_valid) begin
       write_enable <= 8'(1) << f_macro;
     end else begin
@@ -640,9 +649,9 @@ module bqu_binning (
       write_address <= clear_count[6:0];
       write_data    <= '0;
       write_mask    <= '1;
-    end else if (q3_valid) begin
-      write_address <= q3_word[9:3];
-      write_data    <= {3'd0, prefix_out3, 3'd0, prefix_out2, 3'd0, prefix_out1, 3'd0, running};
+    end else if (q4_valid) begin
+      write_address <= q4_word[9:3];
+      write_data    <= {3'd0, q4_out3, 3'd0, q4_out2, 3'd0, q4_out1, 3'd0, q4_out0};
       write_mask    <= '1;
     end else begin
       write_address <= f_cell[11:5];

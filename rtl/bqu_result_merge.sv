@@ -44,6 +44,8 @@ module bqu_result_merge #(
   logic [1:0]          turn;
   logic                restart;
   logic [256:0]        head;
+  logic                available;
+  logic                load;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -62,7 +64,7 @@ module bqu_result_merge #(
   // Queues
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pop[p]           = out_valid && out_ready && turn == 2'(p);
+      pop[p]           = load && turn == 2'(p);
       count_next[p]    = count[p] + CW'(pin_valid[p]) - CW'(pop[p]);
       received_next[p] = count_next[p] + CW'(part_res_valid[p]);
     end
@@ -98,27 +100,42 @@ module bqu_result_merge #(
     end
   end
 
-  // Packet order
+  // Packet order. The head beat passes through an output register, which keeps the wide
+  // queue read mux apart from the slice's input mux.
   assign head      = storage[turn][read_pointer[turn]];
-  assign out_valid = count[turn] != '0;
-  assign out_data  = head[255:0];
-  assign out_last  = head[256];
-  assign out_user  = restart;
+  assign available = count[turn] != '0;
+  assign load      = available && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      turn    <= '0;
-      restart <= 1'b1;
-    end else if (out_valid && out_ready) begin
-      restart <= 1'b0;
-      if (out_last) begin
-        turn <= turn + 2'd1;
+      turn      <= '0;
+      restart   <= 1'b1;
+      out_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        restart <= 1'b0;
+        if (head[256]) begin
+          turn <= turn + 2'd1;
+        end
+      end
+      if (load) begin
+        out_valid <= 1'b1;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
       end
     end
   end
 
-  assign result_done = out_valid && out_ready && out_last;
-  assign empty       = count == '0 && pin_valid == '0;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= head[255:0];
+      out_last <= head[256];
+      out_user <= restart;
+    end
+  end
+
+  assign result_done = load && head[256];
+  assign empty       = count == '0 && pin_valid == '0 && !out_valid;
 
   // A queue never takes more beats than it holds
   always_ff @(posedge clk) begin
