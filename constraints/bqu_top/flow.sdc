@@ -21,4 +21,8 @@ source $constraints_dir/tap_ports.sdc
 source $constraints_dir/scan_ports.sdc
 source $constraints_dir/crossings.sdc
 source $constraints_dir/scan_crossings.sdc
-source $constraints_dir/test_mode_crossings.sdc
+
+# test_mode is held by case analysis in every sign-off mode and is free here only so that
+# scan_clk passes the root muxes. Its paths are bounded to a tck period, so that they
+# don't steer the layout.
+set_max_delay 20000 -ignore_clock_latency -through [get_pins u_clock_reset.u_test_mode_buf/Y]
