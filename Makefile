@@ -154,3 +154,9 @@ $(PARTITION_VIEWS)/bqu_partition.lef: $(BUILD)/bqu_partition/stamps/views
 $(BUILD)/bqu_partition_lanes4/1_synth.v: $(BUILD)/bqu_partition/stamps/synth
 	@mkdir -p $(@D)
 	$(call run_synth,bqu_partition,$(BUILD)/bqu_partition_lanes4,LANES=4)
+
+# A script of one's own against a level's databases, to judge a run:
+# make query-top QUERY=file.tcl (the script sets input_db and sources flow/load.tcl)
+.PHONY: query-partition query-top
+query-partition query-top: query-%:
+	$(call run_query,bqu_$*,$(abspath $(QUERY)))

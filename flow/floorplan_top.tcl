@@ -159,6 +159,25 @@ set blockage [odb::dbBlockage_create $block [expr { round(($partition_width + $s
   [expr { round($channel_bottom * $dbu) }] [expr { round(($die_width - $east) * $dbu) }] [expr { round($channel_top * $dbu) }]]
 $blockage setSoft
 
+# The stream slices can be fenced into the mouths, at the pins that they serve
+set mouths {}
+if { $slice_fences } {
+  set mouths [list west 0 $west {u_pts_slice.* u_qry_slice.*} \
+    east [expr { $die_width - $east }] $die_width {u_res_slice.*}]
+}
+foreach { side x0 x1 patterns } $mouths {
+  set region [odb::dbRegion_create $block ${side}_mouth]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($channel_bottom * $dbu) }] \
+    [expr { round($x1 * $dbu) }] [expr { round($channel_top * $dbu) }]
+  set group [odb::dbGroup_create $region ${side}_mouth]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } { $group addInst $inst }
+    }
+  }
+}
+
 # Ports: streams in at the west mouth, results out at the east mouth, the rest at the
 # north end of the spine
 set west_ports [get_ports {pts_* qry_*}]

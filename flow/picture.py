@@ -74,7 +74,9 @@ for name, master, x, y, orientation in components:
     box = db.Box(x, y, x + int(width * units), y + int(height * units))
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
-    if width * height > 50.0:
+    if width * height > 5000.0:
+        group = "partition"
+    elif width * height > 50.0:
         group = "macro"
     else:
         group = re.sub(r"\\?\[.*", "", name.replace("\\", "").split(".")[0])
@@ -102,6 +104,8 @@ while not iterator.at_end():
         properties.frame_color = 0x000000
     elif group == "macro":
         properties.fill_color = properties.frame_color = 0x555555
+    elif group == "partition":
+        properties.fill_color = properties.frame_color = 0xc8c8c8
     elif group == "pin":
         properties.fill_color = properties.frame_color = 0x000000
     else:

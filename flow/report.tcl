@@ -7,6 +7,7 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
   -fields {fanout cap slew input_pins} -digits 1 > ${prefix}_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > ${prefix}_hold_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 1 -format end > ${prefix}_setup_groups.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.txt
 
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 # Tool invocations of the flow; the Makefile includes this file
 SYNTH_TOOL  ?= gatesyn
 LAYOUT_TOOL ?= laypnr
-VIEWER_TOOL ?= openroad
 
 # Synthesis of one level: $(1) level, $(2) output folder, $(3) parameters
 define run_synth
@@ -19,15 +18,6 @@ define run_synth
 	@grep -h "FLOW-040" $(2)/logs/synth.log
 endef
 
-# Environment of every layout stage
-layout_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) FLOW_DIR=$(abspath flow) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath $(call flow_sdc,$(1))) \
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	MACRO_LEFS="$(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)" \
-	MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
-	BLOCK_VIEWS="$(abspath $(PARTITION_VIEWS))" PARTITION_ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
-	DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
-
 # One layout stage: $(1) level, $(2) stage, $(3) script in flow/
 define run_layout
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
@@ -38,9 +28,8 @@ define run_layout
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# Picture of a saved stage, from its DEF
-define run_picture
-	@$(call layout_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
-	$(VIEWER_TOOL) -no_splash -gui -exit -log $(BUILD)/$(1)/logs/picture.log flow/picture.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+# A script of one's own against a level's databases, printed: $(1) level, $(2) script
+define run_query
+	@$(call layout_env,$(1)) STAGE=query \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2)
 endef

@@ -11,6 +11,9 @@ set regfile_master fakeregfile_128x64
 set regfile_halo 1.0
 set regfile_gap 12.0
 set tap_distance 25
+# Fenced into the channel's mouths, the slices miss timing by 200 ps and crowd the channel
+# with slew buffers, until a register stage on the spine side takes the channel's length
+set slice_fences 0
 set signal_layers {M1 M7}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
