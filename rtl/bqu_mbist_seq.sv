@@ -40,7 +40,9 @@ module bqu_mbist_seq (
     .data_out(run_core)
   );
 
-  assign active = run_core;
+  // The functional logic stays in reset until the table engine has let go of the macros,
+  // so that the clear phase that follows is not masked by the wrappers' BIST mux.
+  assign active = run_core || table_bist_active;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
