@@ -99,11 +99,6 @@ from = ["u_mbist.pass*"]
 reason = "MBIST pass bits, steady from before done rises until the next run; the TAP copies them when the synchronized done rises"
 
 [[crossing]]
-scheme = "static"
-from = ["u_tap.test_mode*"]
-reason = "test mode changes only while both resets are applied, and every mode holds it by case analysis"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func", "mbist", "tap"]

@@ -10,8 +10,9 @@ set_clock_groups -logically_exclusive -group {clk_core clk_ring} -group scan_clk
 
 source $constraints_dir/environment.sdc
 
-# Synthesis reads this file in a confined interpreter that may not reach the port budget
-# helper. Before the tree the helper gives the clock alone, so the same words stand in.
+# Synthesis reads this file in a confined interpreter that may not reach the sign-off
+# budget procedures. Before the tree at_mean_arrival gives the clock alone, so the same
+# words stand in.
 if {[catch {source /opt/signoff/sdc.tcl}] && ![info exists ::clock_tree_built]} {
   proc at_mean_arrival {clock} { list -clock $clock }
 }
