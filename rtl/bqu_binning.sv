@@ -106,12 +106,14 @@ module bqu_binning (
   logic        pass_end;
   logic        scatter_phase;
 
+  logic        waiting;
   logic [15:0] origin_x;
   logic [15:0] origin_y;
   logic [15:0] origin_z;
 
   // Stage P1: cell index
   logic        p1_valid;
+  logic        p1_start;
   logic        p1_scatter;
   logic [16:0] p1_diff_x;
   logic [16:0] p1_diff_y;
@@ -244,9 +246,9 @@ module bqu_binning (
   assign frame_start = start;
 
   // The frame's first beat is binned with the configuration it starts
-  assign origin_x = phase == PHASE_WAIT ? cfg_origin_x : frame_origin_x;
-  assign origin_y = phase == PHASE_WAIT ? cfg_origin_y : frame_origin_y;
-  assign origin_z = phase == PHASE_WAIT ? cfg_origin_z : frame_origin_z;
+  assign origin_x = waiting ? cfg_origin_x : frame_origin_x;
+  assign origin_y = waiting ? cfg_origin_y : frame_origin_y;
+  assign origin_z = waiting ? cfg_origin_z : frame_origin_z;
 
   // Phase sequence
   assign drain_done = drain_count == 4'(DRAIN_CYCLES - 1);
@@ -311,6 +313,7 @@ module bqu_binning (
   always_ff @(posedge clk) begin
     if (reset) begin
       phase       <= PHASE_CLEAR;
+      waiting     <= 1'b0;
       pts_open_q  <= 1'b0;
       query_phase <= 1'b0;
       clear_count <= '0;
@@ -318,6 +321,7 @@ module bqu_binning (
       prefix_word <= '0;
     end else begin
       phase       <= phase_next;
+      waiting     <= phase_next == PHASE_WAIT;
       pts_open_q  <= phase_next == PHASE_WAIT || phase_next == PHASE_HIST || phase_next == PHASE_SCATTER;
       query_phase <= phase_next == PHASE_QUERY;
       clear_count <= phase == PHASE_CLEAR ? clear_count + 8'd1 : 8'd0;
@@ -367,19 +371,20 @@ module bqu_binning (
   assign frame_error  = error_q;
 
   // Checksum of the two passes: pass 1 adds and pass 2 subtracts, so a matching pair
-  // leaves zero. The carry between the halves is registered and settles in the drain.
-  assign checksum_operand = !accept ? 64'd0 : scatter_phase ? ~pts_data : pts_data;
+  // leaves zero. It runs on the P1 registers, and the carry between the halves is
+  // registered and settles in the drain.
+  assign checksum_operand = !p1_valid ? 64'd0 : p1_scatter ? ~p1_data : p1_data;
   assign checksum_low_sum = {1'b0, checksum_low} + {1'b0, checksum_operand[31:0]}
-                            + 33'(accept && scatter_phase);
+                            + 33'(p1_valid && p1_scatter);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checksum_low   <= '0;
       checksum_high  <= '0;
       checksum_carry <= 1'b0;
-    end else if (start) begin
-      checksum_low   <= pts_data[31:0];
-      checksum_high  <= pts_data[63:32];
+    end else if (p1_start) begin
+      checksum_low   <= p1_data[31:0];
+      checksum_high  <= p1_data[63:32];
       checksum_carry <= 1'b0;
     end else begin
       checksum_low   <= checksum_low_sum[31:0];
@@ -407,8 +412,10 @@ module bqu_binning (
   always_ff @(posedge clk) begin
     if (reset) begin
       p1_valid <= 1'b0;
+      p1_start <= 1'b0;
     end else begin
       p1_valid <= accept;
+      p1_start <= start;
     end
   end
 

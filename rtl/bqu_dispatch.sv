@@ -68,6 +68,7 @@ module bqu_dispatch (
   logic [3:0]  cell_x;
   logic [3:0]  cell_y;
   logic [3:0]  cell_z;
+  logic [3:0]  cell_shift;
   logic        c_release;
 
   // Row plan, combinational from stage C
@@ -210,22 +211,26 @@ module bqu_dispatch (
     end
   end
 
-  // Stage C
+  // Stage C, with a local copy of the frame's cell size
+  always_ff @(posedge clk) begin
+    cell_shift <= frame_cell_shift;
+  end
+
   bqu_axis_cell u_cell_x (
     .difference(i_diff_x),
-    .cell_shift(frame_cell_shift),
+    .cell_shift(cell_shift),
     .index     (cell_x)
   );
 
   bqu_axis_cell u_cell_y (
     .difference(i_diff_y),
-    .cell_shift(frame_cell_shift),
+    .cell_shift(cell_shift),
     .index     (cell_y)
   );
 
   bqu_axis_cell u_cell_z (
     .difference(i_diff_z),
-    .cell_shift(frame_cell_shift),
+    .cell_shift(cell_shift),
     .index     (cell_z)
   );
 
