@@ -43,6 +43,8 @@ PARTITION_ABSTRACT_SOURCE ?= 4_place
 
 # Flow constraints by level, until then a scratch file in the level's build folder
 flow_sdc = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/$(1)/scratch.sdc)
+# The flow SDC sources its neighbours, so all of them count as inputs
+sdc_inputs = $(call flow_sdc,$(1)) $(filter-out $(call flow_sdc,$(1)),$(wildcard constraints/$(1)/*.sdc))
 
 LEVELS := bqu_partition bqu_top
 STAGES := synth floorplan pdn place
@@ -106,7 +108,7 @@ include tools/bench.mk
 # Stages of one level
 define level_rules
 $(BUILD)/$(1)/stamps/synth: STAMP_WORDS = $$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
-$(BUILD)/$(1)/stamps/synth: $(RTL_FILES) $$(call flow_sdc,$(1)) tools/synth.tcl FORCE
+$(BUILD)/$(1)/stamps/synth: $(RTL_FILES) $$(call sdc_inputs,$(1)) tools/synth.tcl FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
@@ -114,7 +116,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 
 $(BUILD)/$(1)/stamps/floorplan: STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/floorplan_$(2).tcl flow/scan_swap.tcl \
-    flow/load.tcl flow/settings/$(1).tcl $$(call flow_sdc,$(1)) $$($(1)_VIEWS) FORCE
+    flow/load.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
@@ -128,7 +130,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 
 $(BUILD)/$(1)/stamps/place: STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/load.tcl \
-    flow/report.tcl flow/settings/$(1).tcl $$(call flow_sdc,$(1)) FORCE
+    flow/report.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place

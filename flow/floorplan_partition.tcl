@@ -96,6 +96,30 @@ lay_out $width $height
 set taps [tap_area]
 foreach inst $rams { $inst setPlacementStatus FIRM }
 
+# Room for hold buffers at the macro pins: a strip along each pin edge is filled to half at
+# most. It starts past the halo and the row-end caps, which may not lie under a blockage.
+foreach inst $rams {
+  set box [$inst getBBox]
+  set pin_x [[[lindex [$inst getITerms] 0] getBBox] xMin]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  set strip [expr { round($hold_strip * $dbu) }]
+  set gap [expr { round(($sram_halo + 0.5) * $dbu) }]
+  if { $pin_x < ([$box xMin] + [$box xMax]) / 2 } {
+    set x0 [expr { [$box xMin] - $gap - $strip }]
+    set x1 [expr { [$box xMin] - $gap }]
+  } else {
+    set x0 [expr { [$box xMax] + $gap }]
+    set x1 [expr { [$box xMax] + $gap + $strip }]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity 50
+}
+
 # Ports: every pin on the east edge, which faces the spine
 set_io_pin_constraint -pin_names [get_ports *] -region right:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

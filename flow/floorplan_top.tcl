@@ -159,6 +159,30 @@ set blockage [odb::dbBlockage_create $block [expr { round(($partition_width + $s
   [expr { round($channel_bottom * $dbu) }] [expr { round(($die_width - $east) * $dbu) }] [expr { round($channel_top * $dbu) }]]
 $blockage setSoft
 
+# Room for hold buffers at the macro pins: a strip along each pin edge is filled to half at
+# most. It starts past the halo and the row-end caps, which may not lie under a blockage.
+foreach inst $regfiles {
+  set box [$inst getBBox]
+  set pin_x [[[lindex [$inst getITerms] 0] getBBox] xMin]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  set strip [expr { round($hold_strip * $dbu) }]
+  set gap [expr { round(($regfile_halo + 0.5) * $dbu) }]
+  if { $pin_x < ([$box xMin] + [$box xMax]) / 2 } {
+    set x0 [expr { [$box xMin] - $gap - $strip }]
+    set x1 [expr { [$box xMin] - $gap }]
+  } else {
+    set x0 [expr { [$box xMax] + $gap }]
+    set x1 [expr { [$box xMax] + $gap + $strip }]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity 50
+}
+
 # The stream slices can be fenced into the mouths, at the pins that they serve
 set mouths {}
 if { $slice_fences } {

@@ -9,6 +9,7 @@ set aspect_ratio 1.44
 set sram_master fakeram_256x64
 set sram_channel 10.0
 set sram_halo 1.0
+set hold_strip 2.0
 set tap_distance 25
 set min_east_strip 8.0
 set signal_layers {M1 M6}

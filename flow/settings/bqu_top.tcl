@@ -9,6 +9,7 @@ set die_aspect 1.6
 set partition_channel 9.984
 set regfile_master fakeregfile_128x64
 set regfile_halo 1.0
+set hold_strip 2.0
 set regfile_gap 12.0
 set tap_distance 25
 # Fenced into the channel's mouths, the slices miss timing by 200 ps and crowd the channel
