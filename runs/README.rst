@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with the flow SDC's 5% derate and 20 ps setup uncertainty, before the
+clock tree, so clocks are ideal and hold is only indicative. Overflow is the trial global
+route that the placement stage runs after saving its database. No run has been routed yet,
+so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P0
+     - ``bqu_partition``
+     - placement
+     - +20.2
+     - 0
+     - -11.1
+     - not recorded
+     - n/a
+     - 7,908
+     - ``p1_partition_placement.rst``
+   * - P1
+     - ``bqu_partition``
+     - placement
+     - +18.7
+     - 0
+     - -9.8
+     - 0 tracks, 1.5% of die over 100%
+     - n/a
+     - 8,020
+     - ``p1_partition_placement.rst``
+   * - P2
+     - ``bqu_partition``
+     - placement
+     - +15.4
+     - 0
+     - -11.1
+     - 0 tracks, 3.3% of die over 100%
+     - n/a
+     - 8,009
+     - ``p1_partition_placement.rst``
+   * - T1
+     - ``bqu_top``
+     - placement
+     - -41.9 (``clk_core``)
+     - not recorded
+     - -2,322 (all groups)
+     - 2.6% of die over 100%
+     - n/a
+     - 8,977
+     - ``t2_top_fenced_slices.rst``
+   * - T2
+     - ``bqu_top``
+     - placement
+     - -212.4 (``clk_core``)
+     - -206,518 (all groups)
+     - -2,377 (all groups)
+     - 154,546 tracks, 27.7% of die over 100%
+     - n/a
+     - 9,130
+     - ``t2_top_fenced_slices.rst``
+   * - T3
+     - ``bqu_top``
+     - placement
+     - -74.2 (``clk_core``), -40.8 between registers
+     - -1,541 (``clk_core``)
+     - -3.0 (``clk_core``)
+     - 0 tracks, 2.0% of die over 100%
+     - n/a
+     - 9,060
+     - ``t3_top_placement.rst``
+   * - T4
+     - ``bqu_top``
+     - placement
+     - -84.7 (``clk_core``)
+     - -9,071 (``clk_core``)
+     - +2.1 (``clk_core``)
+     - 0 tracks, 2.4% of die over 100%
+     - n/a
+     - 9,038
+     - ``t3_top_placement.rst``
+
+Synthesis counts of both levels and of the partition at four lanes are in
+``synthesis_counts.rst``.
