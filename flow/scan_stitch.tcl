@@ -28,8 +28,10 @@ proc new_cell { master name near } {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation {*}[centre $near]
   $inst setPlacementStatus PLACED
+  lappend ::scan_cells $inst
   return $inst
 }
+set scan_cells {}
 
 # Free a port net of the tie cell that the RTL left on it
 proc free_port_net { port } {
@@ -151,6 +153,9 @@ foreach chain $chains {
   puts $report "chain $port_index length [llength $chain] first [[lindex $chain 0 0] getName] last [$last getName]"
   incr chain_index
 }
+# Repair would resize the lockup latches and port buffers; they stay as made
+foreach inst $scan_cells { $inst setDoNotTouch 1 }
+
 set lengths [lmap chain $chains { llength $chain }]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]

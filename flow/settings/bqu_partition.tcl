@@ -12,7 +12,8 @@ set sram_halo 1.0
 set hold_strip 2.0
 set tap_distance 25
 set min_east_strip 8.0
-set signal_layers {M1 M6}
+# M1 holds the cells' pins, so signals route from M2 up
+set signal_layers {M2 M6}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 

@@ -15,7 +15,8 @@ set tap_distance 25
 # Fenced into the channel's mouths, the slices miss timing by 200 ps and crowd the channel
 # with slew buffers, until a register stage on the spine side takes the channel's length
 set slice_fences 0
-set signal_layers {M1 M7}
+# M1 holds the cells' pins, so signals route from M2 up
+set signal_layers {M2 M7}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
