@@ -28,7 +28,8 @@ link_design
 set placed [get_cells -quiet -hierarchical -filter "is_hierarchical == false" {*.u_cell *.u_select_inv *.u_test_mode_buf}]
 if { [llength $placed] } { set_dont_touch $placed }
 
-read_sdc $::env(SDC)
+# The constraints source the sign-off port budget helper from its own folder
+read_sdc -read_dir [setting SDC_HELPER_DIR /opt/signoff] $::env(SDC)
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/1_synth.stages
 
 report_results > $out/reports/synth_results.txt
