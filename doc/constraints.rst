@@ -102,6 +102,11 @@ sign-off mode times them, so ``flow.sdc`` bounds every path through ``u_test_mod
 ``tck`` period instead. The partition's ``flow.sdc`` keeps ``clk_core`` alone, because all its chains
 are in one domain.
 
+The partition's timing views for the top are written from ``views.sdc``. It has the clock, its
+propagation once the tree is built and the ``scan_en`` case analysis, and leaves out port drivers, loads
+and derates. A driver on the clock pin would be counted into every arc of the model (about 25 ps in
+ASAP7), and the top applies its own drivers, wires and derates to the block's arcs.
+
 Port budgets
 ------------
 

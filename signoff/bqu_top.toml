@@ -7,6 +7,9 @@ synth = "build/bqu_top/1_synth.v"
 def = "build/bqu_top/6_final.def"
 gds = "build/bqu_top/6_final.gds"
 
+[vars]
+partition_views = "build/bqu_partition/views"
+
 [power]
 workload = "test=workload"
 
@@ -51,9 +54,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "bqu_partition"
-lef = "build/bqu_partition/views/bqu_partition.lef"
+lef = "$partition_views/bqu_partition.lef"
 gds = "build/bqu_partition/6_final.gds"
-lib = { slow = "build/bqu_partition/views/bqu_partition_slow.lib", typical = "build/bqu_partition/views/bqu_partition_typical.lib", fast = "build/bqu_partition/views/bqu_partition_fast.lib" }
+lib = { slow = "$partition_views/bqu_partition_slow.lib", typical = "$partition_views/bqu_partition_typical.lib", fast = "$partition_views/bqu_partition_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -3,6 +3,7 @@
 set constraints_dir [file dirname [info script]]
 source $constraints_dir/scan_clock.sdc
 source $constraints_dir/environment.sdc
+source $constraints_dir/drivers.sdc
 source /opt/signoff/sdc.tcl
 source $constraints_dir/test_ports.sdc
 source $constraints_dir/scan_ports.sdc

@@ -2,6 +2,7 @@
 set constraints_dir [file dirname [info script]]
 source $constraints_dir/core_clock.sdc
 source $constraints_dir/environment.sdc
+source $constraints_dir/drivers.sdc
 
 # Synthesis reads this file in a confined interpreter that may not reach the sign-off
 # budget procedures. Before the tree at_mean_arrival gives the clock alone, so the same
