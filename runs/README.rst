@@ -50,6 +50,16 @@ so there is no DRC count.
      - n/a
      - 8,009
      - ``p1_partition_placement.rst``
+   * - P3
+     - ``bqu_partition``
+     - placement
+     - +16.3
+     - 0
+     - -11.5
+     - 0 tracks, 3.0% of die over 100%
+     - n/a
+     - 8,040
+     - ``p1_partition_placement.rst``
    * - T1
      - ``bqu_top``
      - placement
@@ -90,6 +100,16 @@ so there is no DRC count.
      - n/a
      - 9,038
      - ``t3_top_placement.rst``
+   * - T5
+     - ``bqu_top``
+     - placement
+     - -51.7 (``clk_core``)
+     - -9,264 (``clk_core``)
+     - +1.3 (``clk_core``)
+     - 0 tracks, 3.8% of die over 100%
+     - n/a
+     - 9,058
+     - ``t3_top_placement.rst``
 
-Synthesis counts of both levels and of the partition at four lanes are in
+P3 and T5 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``.

@@ -48,11 +48,14 @@ Placement
      - P0
      - P1
      - P2
+     - P3
    * - Setup WNS, slow (ps)
      - +20.2
      - +18.7
      - +15.4
+     - +16.3
    * - Setup TNS (ps)
+     - 0
      - 0
      - 0
      - 0
@@ -60,22 +63,27 @@ Placement
      - -11.1
      - -9.8
      - -11.1
+     - -11.5
    * - Placed cells
      - 44,876
      - 45,929
      - 46,036
+     - 46,008
    * - Cell area (um2)
      - 7,907.9
      - 8,019.9
      - 8,009.1
+     - 8,040.0
    * - Cells RVT / LVT / SLVT
      - 71.2 / 19.1 / 9.7%
      - 76.7 / 16.4 / 6.9%
      - 73.1 / 17.9 / 9.0%
+     - 73.6 / 18.3 / 8.1%
    * - Die over 100% of routing capacity
      - not recorded
      - 1.5%
      - 3.3%
+     - 3.0%
 
 The worst path of P1 is inside a distance lane, from ``g_lane[7].u_lane.sum4[2]`` through
 a 14-gate compare to ``g_lane[7].u_lane.hit`` (595 ps of 615 ps). The hold misses are shift
@@ -84,6 +92,8 @@ paths into ``SI`` pins, which hold repair after the clock tree will mend.
 P2 adds a strip of 2 um along each macro's pin edge, past the halo and the row-end caps,
 that placement fills to half at most, so that hold repair after the clock tree finds room
 for about five buffers an input next to the pins. P2 ran on the same synthesized netlist.
+P3 routes signals from M2 up (M1 holds the cells' pins) and keeps the lockup latches as
+``DLLx1``, which repair had grown to ``DLLx2``.
 Its crowding rose to 3.3% of the die, the worst next to the north-east pair's pins, with no
 overflow. P1's trial global route (not kept in the database), M2 to M6::
 

@@ -1,11 +1,12 @@
-T3 and T4: top placement
-========================
+T3 to T5: top placement
+=======================
 
 T3 placed ``bqu_top`` with the partitions as blocks from P1's abstract and slow-corner timing
 model, the slices unfenced, and the top's flow SDC (``constraints/bqu_top/flow.sdc``). T4 is
 the same flow with the hold-buffer strips at the macro pins, on the RTL of the checkout an
 hour later (including edits of the binning unit that were not yet committed), against P2's
-views.
+views. T5 routes signals from M2 up and keeps the lockup latches as made, against P3's views,
+on the same RTL as T4.
 
 Floorplan
 ---------
@@ -31,36 +32,46 @@ Timing
    * - ``clk_core``, slow corner
      - T3
      - T4
+     - T5
    * - WNS (ps)
      - -74.2
      - -84.7
+     - -51.7
    * - WNS between registers (ps)
      - -40.8
      - -84.7
+     - -38.1
    * - WNS from inputs (ps)
      - -29.5
      - -69.0
+     - -51.7
    * - WNS to outputs (ps)
      - -74.2
      - -48.4
+     - -33.8
    * - TNS (ps), failing endpoints
      - -1,541, 91
      - -9,071, 373
+     - -9,264, 445
    * - Hold WNS at the fast corner, ideal clocks (ps)
      - -3.0
      - +2.1
+     - +1.3
    * - Cells, cell area (um2)
      - 50,186, 9,060
      - 49,754, 9,038
+     - 49,945, 9,058
    * - Global route
      - no overflow, 2.0% of die over 100%
      - no overflow, 2.4% of die over 100%
+     - no overflow, 3.8% of die over 100%
 
 The failing paths come from the RTL and the constraints, not from the floorplan:
 
 - Between registers the worst path is ``u_binning.waiting`` (or ``phase[1]``) through an
   operand choice and a 17-bit ripple subtraction of 16 full adders to ``u_binning.p1_diff_y``
-  (``p1_diff_x``, ``p1_diff_z`` alike, and ``u_dispatch.i_diff_*``): 697 ps against 613 ps.
+  (``p1_diff_x``, ``p1_diff_z`` alike, and ``u_dispatch.i_diff_*``): 697 ps against 613 ps
+  in T4, 658 against 620 in T5.
   Synthesis built ripple adders because it judged the top's clock out of reach, its longest
   path being ``u_frame_config.multiplicand[0]`` to ``u_frame_config.product[31]``, a 16 x 16
   product in one cycle (138 ps over by its estimate in T4, 345 ps in T3, where a 64-bit
@@ -69,17 +80,18 @@ The failing paths come from the RTL and the constraints, not from the floorplan:
 - ``pts_tready`` is gated by ``u_clock_reset.u_core_reset_sync.stage2_q`` at the north end of
   the spine, about 350 um from the west mouth, with 282 ps left after the 365 ps port budget.
   A copy of the reset register near each stream port would take the distance out.
-- Inputs: ``res_tready`` and ``pts_tvalid`` enable the slices' main and skid registers,
+- Inputs: ``res_tready`` (T5: -51.7 ps to ``u_res_slice.main_data_q[143]``) and
+  ``pts_tvalid`` enable the slices' main and skid registers,
   which sit near the spine while unfenced (run T2 shows the other side of this choice).
 - The group ``path delay`` reads -19.5 ns: a ``set_max_delay`` on the test-mode paths
   reaches the table macros' clock pins through the core clock mux, whose output drives the
   whole unbuffered clock net of 13,600 sinks before the tree is built. It is not a real path,
-  and it fills the all-group WNS and TNS of the summary (-19,485 ps and -165,102 ps in T4).
+  and it fills the all-group WNS and TNS of the summary (-19,412 ps and -164,562 ps in T5).
 
 Scan
 ----
 
-Eight chains of 1,771 or 1,772 flops, shorter than the partition's 2,098, with three
+Eight chains of 1,771 or 1,772 flops, shorter than the partition's 2,098, with three (T4) or four (T5)
 lockup latches where a chain passes between ``clk_core`` and ``clk_ring``. The 12
 synchronizer stages and the TAP's 162 registers stay plain.
 
