@@ -104,6 +104,12 @@ endef
 
 include tools/flow.mk
 include tools/bench.mk
+include checks/checks.mk
+
+# Every CI step, with a pass/fail count at the end
+.PHONY: ci
+ci:
+	checks/run_ci.sh
 
 # Stages of one level
 define level_rules

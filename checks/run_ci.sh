@@ -1,0 +1,60 @@
+#!/bin/bash
+# Runs every CI step in order, keeps each log under build/ci, and ends with a pass/fail count.
+# A step that cannot run counts as failed.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name}.log"
+  local start=$SECONDS
+  echo "=== ${name}: $*"
+  if "$@" >"${log}" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- ${name} passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "--- ${name} FAILED ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 30 "${log}"
+  fi
+}
+
+# Own checks
+step model_selftest python3 -m unittest discover -s model -p 'test_*.py'
+step table_interleave python3 checks/table_interleave.py
+
+# Sign-off function groups at both levels
+for level in bqu_partition bqu_top; do
+  step "function_${level}" signoff run "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/ci/function_${level}"
+done
+
+# Flow at full size, as far as it goes, then the early constraint check on what it placed
+for level in partition top; do
+  step "flow_${level}" make "place-${level}"
+done
+for level in partition top; do
+  step "early_${level}" make "early-${level}"
+done
+
+# Placed design against the floorplan and scan targets
+for level in partition top; do
+  step "targets_${level}" make "targets-${level}"
+done
+
+# Equivalence of the last netlist with the RTL
+for level in partition top; do
+  step "equivalence_${level}" make "equivalence-${level}"
+done
+
+echo
+if [ "${failed}" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
