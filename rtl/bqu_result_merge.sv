@@ -1,10 +1,12 @@
 // Result merge. Each partition's result beats land in a queue of their own, and the queues
 // are read in the order queries were dealt (0, 1, 2, 3, 0, ...), a whole packet at a time,
-// so results leave in query order. A queue keeps its partition's ready high only while
-// it has room for six beats more than it has received, which covers the beats still
-// in flight over the two register stages each way.
+// so results leave in query order. A packet is started only once all its beats are queued,
+// because a partition can pause inside a packet and res_tvalid must not drop there.
+// A queue keeps its partition's ready high only while it has room for six beats more than
+// it has received, which covers the beats still in flight over the two register stages
+// each way. Twelve beats leave that ready high in steady state.
 module bqu_result_merge #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 12
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -40,9 +42,12 @@ module bqu_result_merge #(
   logic [3:0][CW-1:0]  count_next;
   logic [3:0][CW-1:0]  received_next;
   logic [3:0]          pop;
+  logic [3:0][CW-1:0]  packets;
+  logic [3:0]          packet_start;
 
   logic [1:0]          turn;
   logic                restart;
+  logic                in_packet;
   logic [256:0]        head;
   logic                available;
   logic                load;
@@ -67,6 +72,18 @@ module bqu_result_merge #(
       pop[p]           = load && turn == 2'(p);
       count_next[p]    = count[p] + CW'(pin_valid[p]) - CW'(pop[p]);
       received_next[p] = count_next[p] + CW'(part_res_valid[p]);
+      packet_start[p]  = pop[p] && !in_packet;
+    end
+  end
+
+  // Whole packets queued and not yet started, counted by their last beats
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packets <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        packets[p] <= packets[p] + CW'(pin_valid[p] && pin_last[p]) - CW'(packet_start[p]);
+      end
     end
   end
 
@@ -103,17 +120,19 @@ module bqu_result_merge #(
   // Packet order. The head beat passes through an output register, which keeps the wide
   // queue read mux apart from the slice's input mux.
   assign head      = storage[turn][read_pointer[turn]];
-  assign available = count[turn] != '0;
+  assign available = in_packet || packets[turn] != '0;
   assign load      = available && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       turn      <= '0;
       restart   <= 1'b1;
+      in_packet <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (load) begin
-        restart <= 1'b0;
+        restart   <= 1'b0;
+        in_packet <= !head[256];
         if (head[256]) begin
           turn <= turn + 2'd1;
         end
