@@ -13,6 +13,12 @@ module bqu_dispatch (
   input  logic [63:0]       qry_data,
   input  logic [4:0]        qry_user,
   input  logic              qry_last,
+
+  // Query port handshake, ahead of the west slice
+  input  logic              port_valid,
+  input  logic              port_ready,
+  input  logic [4:0]        port_user,
+  input  logic              port_last,
   output logic              qry_open,
 
   // Frame state
@@ -48,6 +54,7 @@ module bqu_dispatch (
   logic        centroid;
   logic        take;
   logic        last_seen;
+  logic        port_closed;
   logic [7:0]  outstanding;
 
   // Stage I: distances to the origin
@@ -160,9 +167,21 @@ module bqu_dispatch (
   assign frame_match = qry_user[4:1] == frame_number;
   assign end_marker  = qry_user[0];
   assign centroid    = frame_match && !end_marker;
-  assign qry_open    = query_phase && !last_seen;
-  assign qry_ready   = qry_open && (i_free || !centroid);
+  assign qry_ready   = query_phase && !last_seen && (i_free || !centroid);
   assign take        = qry_valid && qry_ready;
+
+  // The port closes at the edge that takes the frame's last beat. The slice can still hold
+  // centroids of the frame at that point, so the dispatcher keeps reading it until its own
+  // copy of the last beat arrives.
+  assign qry_open = query_phase && !port_closed;
+
+  always_ff @(posedge clk) begin
+    if (reset || !query_phase) begin
+      port_closed <= 1'b0;
+    end else if (port_valid && port_ready && port_user[4:1] == frame_number && (port_user[0] || port_last)) begin
+      port_closed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || !query_phase) begin
