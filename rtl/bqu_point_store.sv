@@ -158,7 +158,7 @@ module bqu_point_store #(
     assign bank_data[64*b +: 64] = data_q;
   end
 
-  a_phases_exclusive : assert property (@(posedge clk) disable iff (reset)
+  a_phases_exclusive : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(write_valid && read_valid))
     else $error("scatter write during a query read");
 

@@ -158,7 +158,7 @@ module bqu_query_queue #(
   assign head_nonempty = head[290 +: 9];
 
   // A query that finds the storage full is lost.
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(store_write && stored_count == COUNT_W'(DEPTH) && !from_storage))
     else $error("query queue overflow");
 

@@ -128,7 +128,7 @@ module bqu_range_walker #(
     beat_reserve  <= reserve;
   end
 
-  a_credit_range : assert property (@(posedge clk) disable iff (reset)
+  a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     credits <= CREDIT_W'(RESULT_DEPTH))
     else $error("result reservation above the queue depth");
 

@@ -156,14 +156,12 @@ module bqu_result_merge #(
   assign result_done = load && head[256];
   assign empty       = count == '0 && pin_valid == '0 && !out_valid;
 
-  // A queue never takes more beats than it holds
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int p = 0; p < 4; p++) begin
-        assert (int'(count[p]) + int'(pin_valid[p]) - int'(pop[p]) <= DEPTH)
-          else $error("result queue %0d overrun", p);
-      end
-    end
+  // A queue never takes more beats than it holds. The check waits for the reset to be
+  // known low, so the unknown state before the first reset is not judged.
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    a_no_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      int'(count[p]) + int'(pin_valid[p]) - int'(pop[p]) <= DEPTH)
+      else $error("result queue %0d overrun", p);
   end
 
 endmodule

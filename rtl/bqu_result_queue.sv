@@ -96,11 +96,11 @@ module bqu_result_queue #(
   assign head_data = stored_any ? storage[read_pointer][255:0] : beat[0];
   assign head_last = stored_any ? storage[read_pointer][256] : beats == 2'd1;
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(list_done && 32'(stored_count) + 32'(stored_beats) > DEPTH))
     else $error("result queue overflow");
 
-  a_reserve_covers_list : assert property (@(posedge clk) disable iff (reset)
+  a_reserve_covers_list : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(list_done && list_reserve < beats))
     else $error("list longer than its reservation");
 
