@@ -136,7 +136,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 
 $(BUILD)/$(1)/stamps/place: STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/load.tcl \
-    flow/report.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) FORCE
+    flow/report.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
@@ -146,7 +146,8 @@ $(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.odb flow/picture.py
 	$$(call run_picture,$(1),4_place)
 endef
 
-bqu_top_VIEWS = $(PARTITION_VIEWS)/bqu_partition.lef
+bqu_top_VIEWS = $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_VIEWS)/bqu_partition_slow.lib
+$(PARTITION_VIEWS)/bqu_partition_slow.lib: $(PARTITION_VIEWS)/bqu_partition.lef ;
 
 $(eval $(call level_rules,bqu_partition,partition))
 $(eval $(call level_rules,bqu_top,top))

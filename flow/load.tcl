@@ -17,8 +17,14 @@ foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 # A hardened block comes as its abstract and, once written, its timing model
 foreach block $blocks {
   read_lef $::env(BLOCK_VIEWS)/$block.lef
-  if { [file exists $::env(BLOCK_VIEWS)/$block.lib] } {
-    foreach corner { slow fast } { read_liberty -corner $corner $::env(BLOCK_VIEWS)/$block.lib }
+  # Until a fast model exists, the slow one stands in at both corners
+  foreach corner { slow fast } {
+    foreach view [list ${block}_$corner ${block}_slow] {
+      if { [file exists $::env(BLOCK_VIEWS)/$view.lib] } {
+        read_liberty -corner $corner $::env(BLOCK_VIEWS)/$view.lib
+        break
+      }
+    }
   }
 }
 

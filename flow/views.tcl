@@ -1,4 +1,5 @@
-# The partition as a block of the top: abstract LEF and a slow-corner timing model
+# The partition as a block of the top: abstract LEF and a slow-corner timing model. The
+# fast and typical models come once the clock tree is built, each from a session of its own.
 set input_db $::env(PARTITION_ABSTRACT_SOURCE).odb
 source $::env(FLOW_DIR)/load.tcl
 
@@ -7,4 +8,4 @@ file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
 estimate_parasitics -placement
-write_timing_model -corner slow -library_name ${level}_slow $views/$level.lib
+write_timing_model -corner slow -library_name ${level}_slow $views/${level}_slow.lib
