@@ -110,6 +110,16 @@ so there is no DRC count.
      - n/a
      - 9,058
      - ``t3_top_placement.rst``
+   * - T6
+     - ``bqu_top``
+     - placement
+     - -109.2 (``clk_core``)
+     - -7,048 (``clk_core``)
+     - +3.4 (``clk_core``)
+     - 5 edges, 3.3% of die over 100%
+     - n/a
+     - 13,122
+     - ``t6_top_merge_queues.rst``
 
-P3 and T5 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
+P3 and T6 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``.
