@@ -2,7 +2,7 @@ Synthesis counts
 ================
 
 Both levels were synthesized at the slow corner (SS, 0.63 V, 100 C) from the RTL as of
-commit ``2198bb9``, with RVT, LVT and SLVT cells available and the flow SDC of each level.
+commit ``2198bb9`` (the inputs' hashes of each run are in ``build/<level>/stamps/synth``), with RVT, LVT and SLVT cells available and the flow SDC of each level.
 Registers are kept as written, so the counts are those of the RTL. The partition was also
 synthesized at ``LANES=4`` by a parameter override of the partition alone
 (``make synth-partition-lanes4``), for the count only.
@@ -38,7 +38,8 @@ synthesized at ``LANES=4`` by a parameter override of the partition alone
 The macros count 702.2 um2 for each ``fakeram_256x64`` (16 in a partition) and 280.9 um2 for
 each ``fakeregfile_128x64`` (8 at the top). The partition at eight lanes is the nearer to the
 plan's 65,000 cells, though both are well under it. The top is 20% over its estimate of
-35,000 cells, mostly in the result merge's storage.
+35,000 cells, mostly in the result merge's storage. With 12-beat merge queues (run T6,
+commit ``a0ed67f``) the top holds 72,044 cells and 20,544 registers, twice its estimate.
 
 After placement, with scan flops, lockup latches, the scan enable's buffer tree and timing
 repair, the partition holds 45,929 cells (8,020 um2) and the top 50,186 cells (9,060 um2),
