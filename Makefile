@@ -153,7 +153,8 @@ $(eval $(call level_rules,bqu_partition,partition))
 $(eval $(call level_rules,bqu_top,top))
 
 # The partition as a block of the top
-$(BUILD)/bqu_partition/stamps/views: $(BUILD)/bqu_partition/$(PARTITION_ABSTRACT_SOURCE).odb flow/views.tcl flow/load.tcl FORCE
+$(BUILD)/bqu_partition/stamps/views: $(BUILD)/bqu_partition/$(PARTITION_ABSTRACT_SOURCE).odb flow/views.tcl flow/load.tcl \
+    $(call sdc_inputs,bqu_partition) FORCE
 	$(update_stamp)
 
 $(PARTITION_VIEWS)/bqu_partition.lef: $(BUILD)/bqu_partition/stamps/views
