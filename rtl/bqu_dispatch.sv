@@ -456,7 +456,10 @@ module bqu_dispatch (
     end
   end
 
-  // Range resolution: bounds limited to 4,096 at full width, empty when end <= start
+  // Range resolution: bounds limited to 4,096 at full width, empty when end <= start.
+  // Every row of a frame with the error flag is sent empty, because pass 2 may have left
+  // slots of its ranges unwritten. Its results then carry a count of 0, which the error
+  // flag allows.
   always_comb begin
     logic [15:0] start_value;
     logic [15:0] end_value;
@@ -469,7 +472,7 @@ module bqu_dispatch (
       if (end_value > 16'd4096) begin
         end_value = 16'd4096;
       end
-      if (!s_row_valid[j] || end_value <= start_value) begin
+      if (!s_row_valid[j] || frame_error || end_value <= start_value) begin
         resolved_start[j] = '0;
         resolved_end[j]   = '0;
       end else begin
