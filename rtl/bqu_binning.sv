@@ -18,6 +18,12 @@ module bqu_binning (
   input  logic             pts_last,
   output logic             pts_open,
 
+  // Point port handshake, ahead of the west slice
+  input  logic             port_valid,
+  input  logic             port_ready,
+  input  logic             port_pass,
+  input  logic             port_last,
+
   // Configuration last received, and the frame's copy
   input  logic [15:0]      cfg_origin_x,
   input  logic [15:0]      cfg_origin_y,
@@ -75,6 +81,7 @@ module bqu_binning (
   phase_t      phase;
   phase_t      phase_next;
   logic        pts_open_q;
+  logic        port_hold;
   logic        prev_last;
   logic [3:0]  frame_q;
   logic        error_q;
@@ -242,7 +249,7 @@ module bqu_binning (
   assign pass_end    = (start && pts_last) || wrong_pass || (own_beat && pts_last);
 
   assign pts_ready   = pts_open_q;
-  assign pts_open    = pts_open_q;
+  assign pts_open    = pts_open_q && !port_hold;
   assign frame_start = start;
 
   // The frame's first beat is binned with the configuration it starts
@@ -327,6 +334,17 @@ module bqu_binning (
       clear_count <= phase == PHASE_CLEAR ? clear_count + 8'd1 : 8'd0;
       drain_count <= phase_next == phase ? drain_count + 4'd1 : 4'd0;
       prefix_word <= phase == PHASE_PREFIX ? prefix_word + 10'd1 : 10'd0;
+    end
+  end
+
+  // A beat that may end a pass (pts_tlast, or the other pass bit) closes the port for the
+  // next cycle. By then the beat has left the slice and the open level shows whether the
+  // pass ended, so the slice never takes a beat of the closed phases that follow.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_hold <= 1'b0;
+    end else begin
+      port_hold <= port_valid && port_ready && (port_last || port_pass != scatter_phase);
     end
   end
 
