@@ -120,6 +120,16 @@ so there is no DRC count.
      - n/a
      - 13,122
      - ``t6_top_merge_queues.rst``
+   * - T7
+     - ``bqu_top``
+     - placement
+     - -181.8 (``clk_core``)
+     - -14,527 (``clk_core``)
+     - -0.9 (``clk_core``)
+     - 0 tracks, 2.2% of die over 100%
+     - n/a
+     - 13,104
+     - ``t6_top_merge_queues.rst``
 
-P3 and T6 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
+P3 and T7 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``.

@@ -57,3 +57,15 @@ Two things fail that the flow can't mend:
 The die's aspect of 1.685 no longer meets 1.6:1. The partition's aspect of 1.44 was chosen
 for a 55 um spine; with a 78 um spine it would have to be about 1.35, which the macro rows
 (173.8 um wide) still allow.
+
+T7 is the same flow on the RTL of commit ``9423ca4`` with the partition's views written from
+its own views SDC. The top's count barely moved (72,148 cells), but the result slice was
+placed away from the east mouth, and ``res_tready`` now reaches
+``u_res_slice.main_data_q[168]`` through 14 buffers at 804 ps (-181.8 ps). The other worst
+paths are ``pts_tready`` from the reset synchronizer (-84.4 ps) and the 16 x 16 product
+into ``u_frame_config.product[31]`` (-95.4 ps). With the slices unfenced their place
+follows the merge's bulk from run to run, and with them fenced (T2) the channel overflowed
+with the repeaters of the 256-bit result bus. Either way the 10 um channel has to carry
+that bus, repeated, over 180 um; a register stage at the spine end of each stream bus, and
+fewer, stronger repeaters on M4 and M6, are the next fixes to try.
+
