@@ -315,13 +315,16 @@ and to the budgets above in every mode, with ideal clocks and no parasitics.
      - ``signoff run signoff/bqu_partition.toml --early build/bqu_partition/4_place.def --out build/constraints/runs/early_partition``
      - SIGNOFF PARTIAL, with lock, placement (taps), exceptions, constrained and sdc passed
    * - Top
-     - ``signoff run signoff/bqu_top.toml --early NETLIST --out build/constraints/runs/early_top``
-     - SIGNOFF PARTIAL, with lock, exceptions, constrained and sdc passed. The longest bound is 0.6667 ns.
+     - ``signoff run signoff/bqu_top.toml --early build/bqu_top/1_synth.v --out build/constraints/runs/early_top``
+     - SIGNOFF PARTIAL, with lock, exceptions, constrained and sdc passed, and a longest bound of 0.6667 ns
 
-The top had no netlist of the flow yet, so its run read a synthesis of the current RTL made for this
-purpose, with the partition as a black box. The partition's timing views did not exist either, so paths
-into and out of the partitions were not judged there. The partition's run read the placed layout of the
-flow, with its scan chains stitched.
+The partition's run read the placed layout of the flow, with its scan chains stitched. The top's run read
+the flow's synthesized netlist, without partition views, so paths into and out of the partitions were
+not judged there. A second top run pointed ``partition_views`` at copies of the one slow-corner model
+that the flow writes so far (``-D partition_views=...``). Exceptions and constrained passed with the
+partitions' arcs in place, and sdc failed only because the same view stood for all three corners, which
+the check takes as a typical view that needs 10% derates. The partition therefore needs a model for each
+corner before the top is signed off.
 
 We also ran the crossings check on scratch netlists, with the drafts that it writes. The partition passed,
 and so did its structure check with the lockup latches and ``test_mode`` listed. The top failed on the
