@@ -80,7 +80,9 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/settings/bqu_partition.tcl",
-    "sdc": []
+    "sdc": [
+      "constraints/bqu_partition/flow.sdc"
+    ]
   },
   "goal": {
     "figure": "throughput_ratio",

@@ -109,7 +109,7 @@
   "flow": {
     "config": "flow/settings/bqu_top.tcl",
     "sdc": [
-      "constraints/bqu_top/func.sdc"
+      "constraints/bqu_top/flow.sdc"
     ]
   },
   "goal": {
