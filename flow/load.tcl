@@ -36,4 +36,6 @@ if { $input_db eq "" } {
 }
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives the supply layers above M7 no resistance, which stops drop analysis
+foreach { layer resistance } $supply_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 set_dont_use $::env(DONT_USE)

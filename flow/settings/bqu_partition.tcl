@@ -30,6 +30,9 @@ set scan_enable_port scan_en
 set scan_first_chain 0
 set scan_end_lockup 1
 
+# Supply layers above the platform's resistance table
+set supply_layer_rc {}
+
 # Placement
 set place_density 0.72
 set setup_margin 0

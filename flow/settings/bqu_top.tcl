@@ -36,6 +36,9 @@ set scan_end_lockup 0
 # Power grid: bumps on a 50 um pitch, VDD and VSS in alternate columns
 set bump_pitch 50.0
 
+# Supply layers above the platform's resistance table
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
 # Placement
 set place_density 0.70
 set setup_margin 0
