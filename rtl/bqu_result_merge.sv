@@ -6,7 +6,7 @@
 // it has received, which covers the beats still in flight over the two register stages
 // each way. Twelve beats leave that ready high in steady state.
 module bqu_result_merge #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 8
 ) (
   input  logic              clk,
   input  logic              reset,
