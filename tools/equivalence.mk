@@ -1,0 +1,42 @@
+# Equivalence of each level's placed netlist with its RTL; the Makefile includes this file
+EQUIVALENCE_DIR     ?= $(BUILD)/equivalence
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S  ?= 1200
+
+# Clocks, held inputs and reset by level
+bqu_partition_CLOCKS := clk_core
+bqu_partition_HELD   := scan_en: 0, test_mode: 0
+bqu_partition_RESET  :=
+
+bqu_top_CLOCKS := clk_core clk_ring tck scan_clk
+bqu_top_HELD   := scan_en: 0
+bqu_top_RESET  :=
+
+SCAN_OUTPUTS := scan_out
+
+# The placed netlist comes with the layout's own stamps, so an up-to-date placement is not run
+# again. EQUIVALENCE_AS_PLACED=1 takes build/<level>/4_place.v as it lies and runs no stage.
+equivalence_netlist = $(if $(EQUIVALENCE_AS_PLACED),,$(BUILD)/$(1)/4_place.odb)
+
+# $(1) level, $(2) work folder name, $(3) further settings
+define run_equivalence
+	@LEVEL=$(1) NETLIST=$(BUILD)/$(1)/4_place.v WORK_DIR=$(EQUIVALENCE_DIR)/$(2) \
+	LIBS="$(SLOW_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	RTL_FILES="$(abspath $(RTL_FILES))" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CLOCKS="$($(1)_CLOCKS)" CONSTANTS="$($(1)_HELD)" \
+	RESET="$($(1)_RESET)" STAGES=$(BUILD)/$(1)/1_synth.stages SYNTH_STAMP=$(BUILD)/$(1)/stamps/synth \
+	THREADS=$(EQUIVALENCE_THREADS) WALL_S=$(EQUIVALENCE_WALL_S) $(3) \
+	tools/equivalence.sh
+endef
+
+.PHONY: equivalence-partition equivalence-top equivalence-selftest
+
+equivalence-partition: $(call equivalence_netlist,bqu_partition)
+	$(call run_equivalence,bqu_partition,bqu_partition)
+
+equivalence-top: $(call equivalence_netlist,bqu_top)
+	$(call run_equivalence,bqu_top,bqu_top)
+
+# The partition's netlist with an inverter before the D pin of its first scan flop must fail
+equivalence-selftest: $(call equivalence_netlist,bqu_partition)
+	$(call run_equivalence,bqu_partition,selftest,EXPECT=1 MUTATION='SDFHx[0-9]_ASAP7_75t_[RLS]+')

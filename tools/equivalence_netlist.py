@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Copy of a placed netlist for the equivalence check.
+
+Outputs named by --remove-port become internal wires, to match a reference written without
+them. --invert-register-input puts an inverter in front of the D pin of one register, which
+the check has to reject.
+"""
+import argparse
+import re
+import sys
+
+
+def remove_port(text, module, port):
+    header = re.compile(r"(module\s+%s\s*\()(.*?)(\);)" % re.escape(module), re.S)
+    match = header.search(text)
+    if not match:
+        sys.exit(f"module {module} not found")
+    names = [name.strip() for name in match.group(2).split(",")]
+    if port not in names:
+        sys.exit(f"port {port} not in the port list of {module}")
+    names.remove(port)
+    text = text[:match.start(2)] + ",\n    ".join(names) + text[match.end(2):]
+
+    declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?%s\s*;)" % re.escape(port), re.M)
+    text, count = declaration.subn(r"\1wire\2", text, count=1)
+    if count != 1:
+        sys.exit(f"no output declaration of {port}")
+    return text
+
+
+def invert_register_input(text, cell_pattern):
+    instance = re.compile(r"^\s*(%s)\s+(\S+)\s*\((.*?)\);" % cell_pattern, re.M | re.S)
+    match = instance.search(text)
+    if not match:
+        sys.exit(f"no instance of {cell_pattern}")
+    pins = match.group(3)
+    data = re.search(r"\.D\(([^()]+)\)", pins)
+    if not data:
+        sys.exit(f"{match.group(2)} has no D connection")
+
+    net = data.group(1).strip()
+    inverted = "equivalence_mutant_d"
+    start = match.start(3) + data.start(1)
+    end = match.start(3) + data.end(1)
+    text = text[:start] + inverted + text[end:]
+
+    inverter = (f" wire {inverted};\n"
+                f" INVx1_ASAP7_75t_R equivalence_mutant (.A({net}),\n"
+                f"    .Y({inverted}));\n")
+    last = text.rfind("endmodule")
+    text = text[:last] + inverter + text[last:]
+    print(f"inverted D of {match.group(1)} {match.group(2)} (net {net})")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--invert-register-input", metavar="CELL_PATTERN")
+    arguments = parser.parse_args()
+
+    with open(arguments.netlist) as source:
+        text = source.read()
+    for port in arguments.remove_port:
+        text = remove_port(text, arguments.top, port)
+    if arguments.invert_register_input:
+        text = invert_register_input(text, arguments.invert_register_input)
+    with open(arguments.output, "w") as target:
+        target.write(text)
+
+
+if __name__ == "__main__":
+    main()
