@@ -104,6 +104,7 @@ endef
 
 include tools/flow.mk
 include tools/bench.mk
+include tools/equivalence.mk
 include checks/checks.mk
 
 # Every CI step, with a pass/fail count at the end
