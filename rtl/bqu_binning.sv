@@ -92,11 +92,10 @@ module bqu_binning (
   logic        drain_done;
   logic [9:0]  prefix_word;
 
-  logic [31:0] checksum_low;
-  logic [31:0] checksum_high;
-  logic        checksum_carry;
-  logic [63:0] checksum_operand;
-  logic [32:0] checksum_low_sum;
+  logic [3:0][15:0] checksum;
+  logic [2:0]       checksum_carry;
+  logic [3:0][16:0] checksum_sum;
+  logic [63:0]      checksum_operand;
 
   // Stage A: beat classification
   logic        take;
@@ -368,7 +367,7 @@ module bqu_binning (
       end else if (wrong_pass || wrong_frame || over_limit) begin
         error_q <= 1'b1;
       end else if (phase == PHASE_CHECK) begin
-        if (count_q != count_pass1 || checksum_low != '0 || checksum_high != '0) begin
+        if (count_q != count_pass1 || checksum != '0) begin
           error_q <= 1'b1;
         end
       end
@@ -389,25 +388,35 @@ module bqu_binning (
   assign frame_error  = error_q;
 
   // Checksum of the two passes: pass 1 adds and pass 2 subtracts, so a matching pair
-  // leaves zero. It runs on the P1 registers, and the carry between the halves is
-  // registered and settles in the drain.
+  // leaves zero. It runs on the P1 registers in four 16-bit slices, each taking the
+  // registered carry of the slice below. A carry needs three cycles to reach the top
+  // slice, well inside the drain that ends pass 2 before the comparison.
   assign checksum_operand = !p1_valid ? 64'd0 : p1_scatter ? ~p1_data : p1_data;
-  assign checksum_low_sum = {1'b0, checksum_low} + {1'b0, checksum_operand[31:0]}
-                            + 33'(p1_valid && p1_scatter);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      checksum_sum[i] = {1'b0, checksum[i]} + {1'b0, checksum_operand[16 * i +: 16]};
+    end
+    checksum_sum[0] = checksum_sum[0] + 17'(p1_valid && p1_scatter);
+    for (int i = 1; i < 4; i++) begin
+      checksum_sum[i] = checksum_sum[i] + 17'(checksum_carry[i - 1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      checksum_low   <= '0;
-      checksum_high  <= '0;
-      checksum_carry <= 1'b0;
+      checksum       <= '0;
+      checksum_carry <= '0;
     end else if (p1_start) begin
-      checksum_low   <= p1_data[31:0];
-      checksum_high  <= p1_data[63:32];
-      checksum_carry <= 1'b0;
+      checksum       <= p1_data;
+      checksum_carry <= '0;
     end else begin
-      checksum_low   <= checksum_low_sum[31:0];
-      checksum_carry <= checksum_low_sum[32];
-      checksum_high  <= checksum_high + checksum_operand[63:32] + 32'(checksum_carry);
+      for (int i = 0; i < 4; i++) begin
+        checksum[i] <= checksum_sum[i][15:0];
+      end
+      for (int i = 0; i < 3; i++) begin
+        checksum_carry[i] <= checksum_sum[i][16];
+      end
     end
   end
 
