@@ -1,13 +1,15 @@
 // Full register slice for a valid/ready stream: an output register and a skid register,
 // so that neither valid nor ready passes combinationally from one side to the other.
 // The input ready is a register, ANDed with the open level that the phase control
-// gives the port (also a register).
+// gives the port (also a register). The port side of the handshake is also closed by
+// a local copy of the reset state.
 module bqu_stream_slice #(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             open,
+  input  logic             close_next,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -17,6 +19,8 @@ module bqu_stream_slice #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
 
+  output logic             port_ready,
+  output logic             port_valid,
   output logic             empty
 );
 
@@ -25,6 +29,7 @@ module bqu_stream_slice #(
   logic             skid_valid_q;
   logic [WIDTH-1:0] skid_data_q;
   logic             ready_q;
+  logic             closed_q;
 
   logic             accept;
   logic             main_free;
@@ -54,6 +59,15 @@ module bqu_stream_slice #(
       ready_q      <= !skid_valid_next;
     end
   end
+
+  // Port gate. The copy takes the reset's next state, so the port closes at the same edge
+  // as the synchronizer's last stage, but the port's own flop drives only this gate.
+  always_ff @(posedge clk) begin
+    closed_q <= close_next;
+  end
+
+  assign port_ready = in_ready && !closed_q;
+  assign port_valid = main_valid_q && !closed_q;
 
   // Data
   always_ff @(posedge clk) begin

@@ -48,29 +48,32 @@ module bqu_top (
   logic test_mode;
   logic test_mode_tap;
   logic core_reset;
+  logic core_reset_next;
   logic ring_reset;
   logic mbist_active;
   logic func_reset;
-  logic port_enable;
+  logic port_close_next;
 
   bqu_clock_reset u_clock_reset (
-    .clk_core_in (clk_core),
-    .clk_ring_in (clk_ring),
-    .scan_clk    (scan_clk),
-    .rst_core_n  (rst_core_n),
-    .rst_ring_n  (rst_ring_n),
-    .test_mode_in(test_mode_tap),
-    .clk_core    (clk),
-    .clk_ring    (clk_ring_root),
-    .test_mode   (test_mode),
-    .core_reset  (core_reset),
-    .ring_reset  (ring_reset)
+    .clk_core_in    (clk_core),
+    .clk_ring_in    (clk_ring),
+    .scan_clk       (scan_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode_in   (test_mode_tap),
+    .clk_core       (clk),
+    .clk_ring       (clk_ring_root),
+    .test_mode      (test_mode),
+    .core_reset     (core_reset),
+    .core_reset_next(core_reset_next),
+    .ring_reset     (ring_reset)
   );
 
-  // MBIST holds the functional logic in reset. The stream handshakes are gated by the
-  // synchronized resets themselves, so they close at the edge the reset is seen. The
-  // logic takes the reset one register later, which keeps the port path off its tree.
-  assign port_enable = !(core_reset || mbist_active);
+  // MBIST holds the functional logic in reset. Each stream port is gated by a flop of its
+  // own in its slice, which takes the synchronizer's next state, so the port closes at the
+  // edge the reset is seen; an MBIST run closes it with the logic's reset, one edge after
+  // the request is seen. The logic takes the reset one register later.
+  assign port_close_next = core_reset_next || mbist_active;
 
   always_ff @(posedge clk) begin
     func_reset <= core_reset || mbist_active;
@@ -163,7 +166,6 @@ module bqu_top (
 
   // West slices
   logic        pts_open;
-  logic        pts_slice_ready;
   logic        pts_valid;
   logic        pts_ready;
   logic [69:0] pts_beat;
@@ -171,22 +173,22 @@ module bqu_top (
   bqu_stream_slice #(
     .WIDTH(70)
   ) u_pts_slice (
-    .clk      (clk),
-    .reset    (func_reset),
-    .open     (pts_open),
-    .in_valid (pts_tvalid),
-    .in_ready (pts_slice_ready),
-    .in_data  ({pts_tlast, pts_tuser, pts_tdata}),
-    .out_valid(pts_valid),
-    .out_ready(pts_ready),
-    .out_data (pts_beat),
-    .empty    ()
+    .clk       (clk),
+    .reset     (func_reset),
+    .open      (pts_open),
+    .close_next(port_close_next),
+    .in_valid  (pts_tvalid),
+    .in_ready  (),
+    .in_data   ({pts_tlast, pts_tuser, pts_tdata}),
+    .out_valid (pts_valid),
+    .out_ready (pts_ready),
+    .out_data  (pts_beat),
+    .port_ready(pts_tready),
+    .port_valid(),
+    .empty     ()
   );
 
-  assign pts_tready = pts_slice_ready && port_enable;
-
   logic        qry_open;
-  logic        qry_slice_ready;
   logic        qry_valid;
   logic        qry_ready;
   logic [69:0] qry_beat;
@@ -194,19 +196,20 @@ module bqu_top (
   bqu_stream_slice #(
     .WIDTH(70)
   ) u_qry_slice (
-    .clk      (clk),
-    .reset    (func_reset),
-    .open     (qry_open),
-    .in_valid (qry_tvalid),
-    .in_ready (qry_slice_ready),
-    .in_data  ({qry_tlast, qry_tuser, qry_tdata}),
-    .out_valid(qry_valid),
-    .out_ready(qry_ready),
-    .out_data (qry_beat),
-    .empty    ()
+    .clk       (clk),
+    .reset     (func_reset),
+    .open      (qry_open),
+    .close_next(port_close_next),
+    .in_valid  (qry_tvalid),
+    .in_ready  (),
+    .in_data   ({qry_tlast, qry_tuser, qry_tdata}),
+    .out_valid (qry_valid),
+    .out_ready (qry_ready),
+    .out_data  (qry_beat),
+    .port_ready(qry_tready),
+    .port_valid(),
+    .empty     ()
   );
-
-  assign qry_tready = qry_slice_ready && port_enable;
 
   // Binning, dispatch and frame configuration
   logic                frame_start;
@@ -428,7 +431,6 @@ module bqu_top (
   logic [255:0] merge_data;
   logic         merge_last;
   logic         merge_user;
-  logic         res_valid;
   logic [257:0] res_beat;
 
   bqu_result_merge u_merge (
@@ -450,19 +452,21 @@ module bqu_top (
   bqu_stream_slice #(
     .WIDTH(258)
   ) u_res_slice (
-    .clk      (clk),
-    .reset    (func_reset),
-    .open     (1'b1),
-    .in_valid (merge_valid),
-    .in_ready (merge_ready),
-    .in_data  ({merge_user, merge_last, merge_data}),
-    .out_valid(res_valid),
-    .out_ready(res_tready),
-    .out_data (res_beat),
-    .empty    (res_slice_empty)
+    .clk       (clk),
+    .reset     (func_reset),
+    .open      (1'b1),
+    .close_next(port_close_next),
+    .in_valid  (merge_valid),
+    .in_ready  (merge_ready),
+    .in_data   ({merge_user, merge_last, merge_data}),
+    .out_valid (),
+    .out_ready (res_tready),
+    .out_data  (res_beat),
+    .port_ready(),
+    .port_valid(res_tvalid),
+    .empty     (res_slice_empty)
   );
 
-  assign res_tvalid = res_valid && port_enable;
   assign res_tdata  = res_beat[255:0];
   assign res_tlast  = res_beat[256];
   assign res_tuser  = res_beat[257];
