@@ -121,10 +121,13 @@ module bqu_binning (
   logic        p1_valid;
   logic        p1_start;
   logic        p1_scatter;
+  logic [15:0] p1_origin_x;
+  logic [15:0] p1_origin_y;
+  logic [15:0] p1_origin_z;
+  logic [63:0] p1_data;
   logic [16:0] p1_diff_x;
   logic [16:0] p1_diff_y;
   logic [16:0] p1_diff_z;
-  logic [63:0] p1_data;
   logic [3:0]  cell_x;
   logic [3:0]  cell_y;
   logic [3:0]  cell_z;
@@ -447,12 +450,19 @@ module bqu_binning (
   end
 
   always_ff @(posedge clk) begin
-    p1_scatter <= scatter_phase;
-    p1_diff_x  <= {pts_data[15], pts_data[15:0]} - {origin_x[15], origin_x};
-    p1_diff_y  <= {pts_data[31], pts_data[31:16]} - {origin_y[15], origin_y};
-    p1_diff_z  <= {pts_data[47], pts_data[47:32]} - {origin_z[15], origin_z};
-    p1_data    <= pts_data;
+    p1_scatter  <= scatter_phase;
+    p1_origin_x <= origin_x;
+    p1_origin_y <= origin_y;
+    p1_origin_z <= origin_z;
+    p1_data     <= pts_data;
   end
+
+  // The distances are formed after P1, next to the cell shift: the beat arrives from the
+  // west slice across the channel, and the origin choice fans out to 48 bits, which left
+  // no room for the ripple of a 17-bit subtraction in the same cycle.
+  assign p1_diff_x = {p1_data[15], p1_data[15:0]} - {p1_origin_x[15], p1_origin_x};
+  assign p1_diff_y = {p1_data[31], p1_data[31:16]} - {p1_origin_y[15], p1_origin_y};
+  assign p1_diff_z = {p1_data[47], p1_data[47:32]} - {p1_origin_z[15], p1_origin_z};
 
   bqu_axis_cell u_cell_x (
     .difference(p1_diff_x),

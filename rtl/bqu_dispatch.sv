@@ -57,16 +57,16 @@ module bqu_dispatch (
   logic        port_closed;
   logic [7:0]  outstanding;
 
-  // Stage I: distances to the origin
+  // Stage I: centroid as taken
   logic        i_valid;
   logic [63:0] i_data;
-  logic [16:0] i_diff_x;
-  logic [16:0] i_diff_y;
-  logic [16:0] i_diff_z;
   logic        i_free;
   logic        i_release;
 
   // Stage C: centroid cell
+  logic [16:0] i_diff_x;
+  logic [16:0] i_diff_y;
+  logic [16:0] i_diff_z;
   logic        c_valid;
   logic [63:0] c_data;
   logic [3:0]  c_cell_x;
@@ -223,17 +223,20 @@ module bqu_dispatch (
 
   always_ff @(posedge clk) begin
     if (take && centroid) begin
-      i_data   <= qry_data;
-      i_diff_x <= {qry_data[15], qry_data[15:0]} - {frame_origin_x[15], frame_origin_x};
-      i_diff_y <= {qry_data[31], qry_data[31:16]} - {frame_origin_y[15], frame_origin_y};
-      i_diff_z <= {qry_data[47], qry_data[47:32]} - {frame_origin_z[15], frame_origin_z};
+      i_data <= qry_data;
     end
   end
 
-  // Stage C, with a local copy of the frame's cell size
+  // Stage C, with a local copy of the frame's cell size. The distances to the origin are
+  // formed here rather than before stage I, where the centroid arrives from the west slice
+  // across the channel and its take enable already fills the cycle.
   always_ff @(posedge clk) begin
     cell_shift <= frame_cell_shift;
   end
+
+  assign i_diff_x = {i_data[15], i_data[15:0]} - {frame_origin_x[15], frame_origin_x};
+  assign i_diff_y = {i_data[31], i_data[31:16]} - {frame_origin_y[15], frame_origin_y};
+  assign i_diff_z = {i_data[47], i_data[47:32]} - {frame_origin_z[15], frame_origin_z};
 
   bqu_axis_cell u_cell_x (
     .difference(i_diff_x),
