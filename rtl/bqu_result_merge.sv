@@ -117,11 +117,13 @@ module bqu_result_merge #(
     end
   end
 
-  // Packet order. The head beat passes through an output register, which keeps the wide
-  // queue read mux apart from the slice's input mux.
+  // Packet order. The head beat leaves through a plain output register, loaded every
+  // cycle, which keeps the wide queue read mux apart from the bus to the east slice and
+  // gives that bus a cycle of its own across the channel. The beat can't be held there,
+  // so a beat is sent only on the slice's ready, which allows for the one in flight.
   assign head      = storage[turn][read_pointer[turn]];
   assign available = in_packet || packets[turn] != '0;
-  assign load      = available && (!out_valid || out_ready);
+  assign load      = available && out_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,20 +139,14 @@ module bqu_result_merge #(
           turn <= turn + 2'd1;
         end
       end
-      if (load) begin
-        out_valid <= 1'b1;
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
-      end
+      out_valid <= load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= head[255:0];
-      out_last <= head[256];
-      out_user <= restart;
-    end
+    out_data <= head[255:0];
+    out_last <= head[256];
+    out_user <= restart;
   end
 
   assign result_done = load && head[256];

@@ -4,7 +4,8 @@
 // gives the port (also a register). The port side of the handshake is also closed by
 // a local copy of the reset state.
 module bqu_stream_slice #(
-  parameter int WIDTH = 64
+  parameter int WIDTH       = 64,
+  parameter bit INPUT_STAGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -34,16 +35,69 @@ module bqu_stream_slice #(
   logic             accept;
   logic             main_free;
   logic             main_load;
+  logic             main_valid_next;
   logic             skid_load;
+  logic [WIDTH-1:0] skid_data_next;
   logic             skid_valid_next;
+  logic             ready_next;
+  logic             spare_empty;
 
-  assign in_ready  = ready_q && open;
-  assign accept    = in_valid && in_ready;
-  assign main_free = !main_valid_q || out_ready;
-  assign main_load = main_free && (skid_valid_q || accept);
-  assign skid_load = !main_free && accept;
+  assign in_ready        = ready_q && open;
+  assign main_free       = !main_valid_q || out_ready;
+  assign main_load       = main_free && (skid_valid_q || accept);
+  assign main_valid_next = main_free ? (skid_valid_q || accept) : 1'b1;
 
-  assign skid_valid_next = main_free ? 1'b0 : (skid_valid_q || accept);
+  if (INPUT_STAGE) begin : g_staged
+    // The input comes through a plain register, so a beat arrives a cycle after the ready
+    // that let it in and can't be refused. A spare register behind the skid holds it, and
+    // ready stays high while the beat in flight and one more both fit, which keeps the
+    // full rate while the output streams.
+    logic             spare_valid_q;
+    logic [WIDTH-1:0] spare_data_q;
+    logic             spare_load;
+    logic             spare_valid_next;
+
+    assign accept = in_valid;
+
+    assign skid_load = main_free ? skid_valid_q && (spare_valid_q || accept)
+                                 : !skid_valid_q && accept;
+    assign skid_data_next  = main_free && spare_valid_q ? spare_data_q : in_data;
+    assign skid_valid_next = main_free ? skid_valid_q && (spare_valid_q || accept)
+                                       : skid_valid_q || accept;
+
+    assign spare_load       = accept && skid_valid_q && (main_free == spare_valid_q);
+    assign spare_valid_next = main_free ? skid_valid_q && spare_valid_q && accept
+                                        : spare_valid_q || (skid_valid_q && accept);
+    assign spare_empty      = !spare_valid_q;
+
+    assign ready_next = in_ready ? !skid_valid_next : !spare_valid_next;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        spare_valid_q <= 1'b0;
+      end else begin
+        spare_valid_q <= spare_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_load) begin
+        spare_data_q <= in_data;
+      end
+    end
+
+    // A staged beat always finds room. The check waits for the reset to be known low.
+    a_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(in_valid && !main_free && spare_valid_q))
+      else $error("staged beat arrived with every slice register full");
+  end else begin : g_direct
+    assign accept          = in_valid && in_ready;
+    assign skid_load       = !main_free && accept;
+    assign skid_data_next  = in_data;
+    assign skid_valid_next = main_free ? 1'b0 : (skid_valid_q || accept);
+    assign spare_empty     = 1'b1;
+    assign ready_next      = !skid_valid_next;
+  end
 
   // Valid flags and ready
   always_ff @(posedge clk) begin
@@ -52,11 +106,9 @@ module bqu_stream_slice #(
       skid_valid_q <= 1'b0;
       ready_q      <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid_q <= skid_valid_q || accept;
-      end
+      main_valid_q <= main_valid_next;
       skid_valid_q <= skid_valid_next;
-      ready_q      <= !skid_valid_next;
+      ready_q      <= ready_next;
     end
   end
 
@@ -75,12 +127,12 @@ module bqu_stream_slice #(
       main_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
     if (skid_load) begin
-      skid_data_q <= in_data;
+      skid_data_q <= skid_data_next;
     end
   end
 
   assign out_valid = main_valid_q;
   assign out_data  = main_data_q;
-  assign empty     = !main_valid_q && !skid_valid_q;
+  assign empty     = !main_valid_q && !skid_valid_q && spare_empty;
 
 endmodule

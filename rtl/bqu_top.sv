@@ -450,7 +450,8 @@ module bqu_top (
   );
 
   bqu_stream_slice #(
-    .WIDTH(258)
+    .WIDTH      (258),
+    .INPUT_STAGE(1'b1)
   ) u_res_slice (
     .clk       (clk),
     .reset     (func_reset),
