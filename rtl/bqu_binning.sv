@@ -16,7 +16,7 @@ module bqu_binning (
   input  logic [63:0]      pts_data,
   input  logic [4:0]       pts_user,
   input  logic             pts_last,
-  output logic             pts_open,
+  output logic             pts_open_next,
 
   // Point port handshake, ahead of the west slice
   input  logic             port_valid,
@@ -37,6 +37,7 @@ module bqu_binning (
 
   // Frame state
   output logic             query_phase,
+  output logic             query_phase_next,
   output logic [3:0]       frame_number,
   output logic             frame_error,
   input  logic             query_done,
@@ -81,7 +82,7 @@ module bqu_binning (
   phase_t      phase;
   phase_t      phase_next;
   logic        pts_open_q;
-  logic        port_hold;
+  logic        port_hold_next;
   logic        prev_last;
   logic [3:0]  frame_q;
   logic        error_q;
@@ -251,7 +252,6 @@ module bqu_binning (
   assign pass_end    = (start && pts_last) || wrong_pass || (own_beat && pts_last);
 
   assign pts_ready   = pts_open_q;
-  assign pts_open    = pts_open_q && !port_hold;
   assign frame_start = start;
 
   // The frame's first beat is binned with the configuration it starts
@@ -341,14 +341,12 @@ module bqu_binning (
 
   // A beat that may end a pass (pts_tlast, or the other pass bit) closes the port for the
   // next cycle. By then the beat has left the slice and the open level shows whether the
-  // pass ended, so the slice never takes a beat of the closed phases that follow.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      port_hold <= 1'b0;
-    end else begin
-      port_hold <= port_valid && port_ready && (port_last || port_pass != scatter_phase);
-    end
-  end
+  // pass ended, so the slice never takes a beat of the closed phases that follow. The
+  // open level is registered in the slice, next to the port, so its next value goes out.
+  assign port_hold_next = port_valid && port_ready && (port_last || port_pass != scatter_phase);
+  assign pts_open_next  = !reset && !port_hold_next
+                          && (phase_next == PHASE_WAIT || phase_next == PHASE_HIST || phase_next == PHASE_SCATTER);
+  assign query_phase_next = !reset && phase_next == PHASE_QUERY;
 
   // Frame number, error flag and pass length
   always_ff @(posedge clk) begin

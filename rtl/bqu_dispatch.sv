@@ -19,10 +19,11 @@ module bqu_dispatch (
   input  logic              port_ready,
   input  logic [4:0]        port_user,
   input  logic              port_last,
-  output logic              qry_open,
+  output logic              qry_open_next,
 
   // Frame state
   input  logic              query_phase,
+  input  logic              query_phase_next,
   input  logic [3:0]        frame_number,
   input  logic              frame_error,
   input  logic [15:0]       frame_origin_x,
@@ -55,6 +56,7 @@ module bqu_dispatch (
   logic        take;
   logic        last_seen;
   logic        port_closed;
+  logic        port_closed_next;
   logic [7:0]  outstanding;
 
   // Stage I: centroid as taken
@@ -172,15 +174,22 @@ module bqu_dispatch (
 
   // The port closes at the edge that takes the frame's last beat. The slice can still hold
   // centroids of the frame at that point, so the dispatcher keeps reading it until its own
-  // copy of the last beat arrives.
-  assign qry_open = query_phase && !port_closed;
+  // copy of the last beat arrives. The open level is registered in the slice, next to the
+  // port, so its next value goes out.
+  always_comb begin
+    if (reset || !query_phase) begin
+      port_closed_next = 1'b0;
+    end else if (port_valid && port_ready && port_user[4:1] == frame_number && (port_user[0] || port_last)) begin
+      port_closed_next = 1'b1;
+    end else begin
+      port_closed_next = port_closed;
+    end
+  end
+
+  assign qry_open_next = query_phase_next && !port_closed_next;
 
   always_ff @(posedge clk) begin
-    if (reset || !query_phase) begin
-      port_closed <= 1'b0;
-    end else if (port_valid && port_ready && port_user[4:1] == frame_number && (port_user[0] || port_last)) begin
-      port_closed <= 1'b1;
-    end
+    port_closed <= port_closed_next;
   end
 
   always_ff @(posedge clk) begin

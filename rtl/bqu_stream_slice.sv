@@ -1,15 +1,16 @@
 // Full register slice for a valid/ready stream: an output register and a skid register,
 // so that neither valid nor ready passes combinationally from one side to the other.
 // The input ready is a register, ANDed with the open level that the phase control
-// gives the port (also a register). The port side of the handshake is also closed by
+// gives the port, registered here. The port side of the handshake is also closed by
 // a local copy of the reset state.
 module bqu_stream_slice #(
   parameter int WIDTH       = 64,
-  parameter bit INPUT_STAGE = 1'b0
+  parameter bit INPUT_STAGE = 1'b0,
+  parameter bit OPEN_GATE   = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             open,
+  input  logic             open_next,
   input  logic             close_next,
 
   input  logic             in_valid,
@@ -41,8 +42,22 @@ module bqu_stream_slice #(
   logic             skid_valid_next;
   logic             ready_next;
   logic             spare_empty;
+  logic             open_level;
 
-  assign in_ready        = ready_q && open;
+  // Open level, a copy next to the port of the phase control's register
+  if (OPEN_GATE) begin : g_open
+    logic open_q;
+
+    always_ff @(posedge clk) begin
+      open_q <= open_next;
+    end
+
+    assign open_level = open_q;
+  end else begin : g_always_open
+    assign open_level = 1'b1;
+  end
+
+  assign in_ready        = ready_q && open_level;
   assign main_free       = !main_valid_q || out_ready;
   assign main_load       = main_free && (skid_valid_q || accept);
   assign main_valid_next = main_free ? (skid_valid_q || accept) : 1'b1;

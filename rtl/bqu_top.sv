@@ -165,7 +165,7 @@ module bqu_top (
   );
 
   // West slices
-  logic        pts_open;
+  logic        pts_open_next;
   logic        pts_valid;
   logic        pts_ready;
   logic [69:0] pts_beat;
@@ -175,7 +175,7 @@ module bqu_top (
   ) u_pts_slice (
     .clk       (clk),
     .reset     (func_reset),
-    .open      (pts_open),
+    .open_next (pts_open_next),
     .close_next(port_close_next),
     .in_valid  (pts_tvalid),
     .in_ready  (),
@@ -188,7 +188,7 @@ module bqu_top (
     .empty     ()
   );
 
-  logic        qry_open;
+  logic        qry_open_next;
   logic        qry_valid;
   logic        qry_ready;
   logic [69:0] qry_beat;
@@ -198,7 +198,7 @@ module bqu_top (
   ) u_qry_slice (
     .clk       (clk),
     .reset     (func_reset),
-    .open      (qry_open),
+    .open_next (qry_open_next),
     .close_next(port_close_next),
     .in_valid  (qry_tvalid),
     .in_ready  (),
@@ -218,6 +218,7 @@ module bqu_top (
   logic [15:0]         frame_origin_z;
   logic [3:0]          frame_cell_shift;
   logic                query_phase;
+  logic                query_phase_next;
   logic [3:0]          frame_number;
   logic                frame_error;
   logic                query_done;
@@ -245,7 +246,7 @@ module bqu_top (
     .pts_data        (pts_beat[63:0]),
     .pts_user        (pts_beat[68:64]),
     .pts_last        (pts_beat[69]),
-    .pts_open        (pts_open),
+    .pts_open_next   (pts_open_next),
     .port_valid      (pts_tvalid),
     .port_ready      (pts_tready),
     .port_pass       (pts_tuser[0]),
@@ -260,6 +261,7 @@ module bqu_top (
     .frame_origin_z  (frame_origin_z),
     .frame_cell_shift(frame_cell_shift),
     .query_phase     (query_phase),
+    .query_phase_next(query_phase_next),
     .frame_number    (frame_number),
     .frame_error     (frame_error),
     .query_done      (query_done),
@@ -301,8 +303,9 @@ module bqu_top (
     .port_ready      (qry_tready),
     .port_user       (qry_tuser),
     .port_last       (qry_tlast),
-    .qry_open        (qry_open),
+    .qry_open_next   (qry_open_next),
     .query_phase     (query_phase),
+    .query_phase_next(query_phase_next),
     .frame_number    (frame_number),
     .frame_error     (frame_error),
     .frame_origin_x  (frame_origin_x),
@@ -451,11 +454,12 @@ module bqu_top (
 
   bqu_stream_slice #(
     .WIDTH      (258),
-    .INPUT_STAGE(1'b1)
+    .INPUT_STAGE(1'b1),
+    .OPEN_GATE  (1'b0)
   ) u_res_slice (
     .clk       (clk),
     .reset     (func_reset),
-    .open      (1'b1),
+    .open_next (1'b0),
     .close_next(port_close_next),
     .in_valid  (merge_valid),
     .in_ready  (merge_ready),
