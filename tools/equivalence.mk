@@ -37,6 +37,6 @@ equivalence-partition: $(call equivalence_netlist,bqu_partition)
 equivalence-top: $(call equivalence_netlist,bqu_top)
 	$(call run_equivalence,bqu_top,bqu_top)
 
-# The partition's netlist with an inverter before the D pin of its first scan flop must fail
-equivalence-selftest: $(call equivalence_netlist,bqu_partition)
+# The netlist that passed, with an inverter before the D pin of its first scan flop, must fail
+equivalence-selftest: equivalence-partition
 	$(call run_equivalence,bqu_partition,selftest,EXPECT=1 MUTATION='SDFHx[0-9]_ASAP7_75t_[RLS]+')

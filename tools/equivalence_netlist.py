@@ -44,8 +44,10 @@ def invert_register_input(text, cell_pattern):
     end = match.start(3) + data.end(1)
     text = text[:start] + inverted + text[end:]
 
-    inverter = (f" wire {inverted};\n"
-                f" INVx1_ASAP7_75t_R equivalence_mutant (.A({net}),\n"
+    # The wire goes ahead of its first use, which an implicit declaration would otherwise take
+    first_wire = re.search(r"^\s*wire\s", text, re.M).start()
+    text = text[:first_wire] + f" wire {inverted};\n" + text[first_wire:]
+    inverter = (f" INVx1_ASAP7_75t_R equivalence_mutant (.A({net}),\n"
                 f"    .Y({inverted}));\n")
     last = text.rfind("endmodule")
     text = text[:last] + inverter + text[last:]
