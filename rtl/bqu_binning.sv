@@ -96,7 +96,10 @@ module bqu_binning (
   logic [3:0][15:0] checksum;
   logic [2:0]       checksum_carry;
   logic [3:0][16:0] checksum_sum;
-  logic [63:0]      checksum_operand;
+  logic [3:0][16:0] checksum_add;
+  logic [3:0][16:0] checksum_subtract;
+  logic [3:0][16:0] checksum_idle;
+  logic [3:0]       checksum_carry_in;
 
   // Stage A: beat classification
   logic        take;
@@ -391,16 +394,25 @@ module bqu_binning (
   // Checksum of the two passes: pass 1 adds and pass 2 subtracts, so a matching pair
   // leaves zero. It runs on the P1 registers in four 16-bit slices, each taking the
   // registered carry of the slice below. A carry needs three cycles to reach the top
-  // slice, well inside the drain that ends pass 2 before the comparison.
-  assign checksum_operand = !p1_valid ? 64'd0 : p1_scatter ? ~p1_data : p1_data;
+  // slice, well inside the drain that ends pass 2 before the comparison. Each slice forms
+  // the sum, the difference and the bare carry side by side and picks one at the end, so
+  // the wide fan-out of p1_valid and p1_scatter stays off the adders.
+  assign checksum_carry_in = {checksum_carry, 1'b0};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      checksum_sum[i] = {1'b0, checksum[i]} + {1'b0, checksum_operand[16 * i +: 16]};
-    end
-    checksum_sum[0] = checksum_sum[0] + 17'(p1_valid && p1_scatter);
-    for (int i = 1; i < 4; i++) begin
-      checksum_sum[i] = checksum_sum[i] + 17'(checksum_carry[i - 1]);
+      checksum_add[i]      = {1'b0, checksum[i]} + {1'b0, p1_data[16 * i +: 16]}
+                             + 17'(checksum_carry_in[i]);
+      checksum_subtract[i] = {1'b0, checksum[i]} + {1'b0, ~p1_data[16 * i +: 16]}
+                             + 17'(checksum_carry_in[i] || i == 0);
+      checksum_idle[i]     = {1'b0, checksum[i]} + 17'(checksum_carry_in[i]);
+      if (!p1_valid) begin
+        checksum_sum[i] = checksum_idle[i];
+      end else if (p1_scatter) begin
+        checksum_sum[i] = checksum_subtract[i];
+      end else begin
+        checksum_sum[i] = checksum_add[i];
+      end
     end
   end
 
