@@ -2,6 +2,7 @@
 """Writes the testbench vectors into tests/cases/, one file for each bench run."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -260,7 +261,163 @@ def edges(rng):
         x, y, z = coordinate(config, cell, rng)
         centroids.append((0x380 + tag, x, y, z))
     outside = Record(config, next(numbers), points, centroids, pass2=shuffled(points, rng))
-    return [one_row, below, outside]
+    return [one_row, below, outside] + sphere_frames(numbers, rng)
+
+
+# Points on and just outside a sphere
+
+def is_prime(n):
+    if n < 2:
+        return False
+    for p in (2, 3, 5, 7, 11, 13, 17, 19, 23, 29, 31, 37):
+        if n % p == 0:
+            return n == p
+    d, s = n - 1, 0
+    while d % 2 == 0:
+        d, s = d // 2, s + 1
+    for a in (2, 3, 5, 7, 11, 13, 17, 19, 23, 29, 31, 37):
+        x = pow(a, d, n)
+        if x in (1, n - 1):
+            continue
+        for _ in range(s - 1):
+            x = x * x % n
+            if x == n - 1:
+                break
+        else:
+            return False
+    return True
+
+
+def two_squares(n, rng):
+    """(a, b) with a*a + b*b == n, or None when none is found quickly."""
+    if n < 1 << 20:
+        found = [(a, math.isqrt(n - a * a)) for a in range(math.isqrt(n) + 1)
+                 if math.isqrt(n - a * a) ** 2 == n - a * a]
+        return rng.choice(found) if found else None
+    if n % 4 != 1 or not is_prime(n):
+        return None
+    # Cornacchia's method: a root of -1 modulo the prime, then Euclid down to below its root
+    for base in range(2, 200):
+        root = pow(base, (n - 1) // 4, n)
+        if root * root % n == n - 1:
+            break
+    else:
+        return None
+    a, b = n, root
+    while b * b > n:
+        a, b = b, a % b
+    c = math.isqrt(n - b * b)
+    return (b, c) if b * b + c * c == n else None
+
+
+def component(limit, rng):
+    """A difference up to limit whose highest set bit is evenly spread over the 16 positions."""
+    top = rng.randint(0, limit.bit_length() - 1)
+    return min(limit, rng.randint(1 << top, (2 << top) - 1))
+
+
+def sphere_offset(target, rng):
+    """Differences (dx, dy, dz), each at most 65535, with dx^2 + dy^2 + dz^2 == target."""
+    root = math.isqrt(target)
+    if root * root == target:
+        return sphere_offset_square(root, rng)
+    limit = min(65535, root)
+    while True:
+        first = component(limit, rng)
+        rest = two_squares(target - first * first, rng)
+        if rest and max(rest) <= 65535:
+            offset = [first, *rest]
+            rng.shuffle(offset)
+            return offset
+
+
+def sphere_offset_square(radius, rng):
+    """Euler's parametrization: radius = m^2 + n^2 + p^2 + q^2 gives a point at distance radius."""
+    while True:
+        m = rng.randint(0, math.isqrt(radius))
+        n = rng.randint(0, math.isqrt(radius - m * m))
+        rest = two_squares(radius - m * m - n * n, rng)
+        if rest is None:
+            continue
+        p, q = rest if rng.random() < 0.5 else rest[::-1]
+        offset = [abs(m * m + n * n - p * p - q * q), abs(2 * (m * q + n * p)), abs(2 * (n * q - m * p))]
+        assert sum(value * value for value in offset) == radius * radius
+        rng.shuffle(offset)
+        return offset
+
+
+def place(centre, offset, rng):
+    """The point at centre + offset with a sign chosen for each axis, or None outside 16 bits."""
+    point = []
+    for value, difference in zip(centre, offset):
+        sides = [value + sign * difference for sign in (1, -1) if -32768 <= value + sign * difference <= 32767]
+        if not sides:
+            return None
+        point.append(rng.choice(sides))
+    return point
+
+
+def sphere_frame(number, rng, shift, radius, centres, hits_each, misses_each, copies=4):
+    """Each centre with hits_each points at exactly the radius and misses_each at radius^2 + 1,
+    among them the ones along each axis, and copies of its query one after another so that every
+    partition takes it."""
+    config = Config(radius=radius, origin_x=-32768, origin_y=-32768, origin_z=-32768,
+                    cell_shift=shift, k=32)
+    square = radius * radius
+    points = []
+    expected = []
+
+    def clear_of_others(point, own):
+        return all(sum((p - c) ** 2 for p, c in zip(point, centre)) > square
+                   for position, centre in enumerate(centres) if position != own)
+
+    for own, centre in enumerate(centres):
+        axis = [[radius if a == b else 0 for b in range(3)] for a in range(3)]
+        near_axis = [[radius if a == b else int(b == (a + 1) % 3) for b in range(3)] for a in range(3)]
+        chosen = {}
+        for target, count, fixed in ((square, hits_each, axis), (square + 1, misses_each, near_axis)):
+            made = 0
+            attempts = 0
+            while made < count and attempts < 50 * count:
+                attempts += 1
+                offset = fixed[made] if made < len(fixed) and attempts <= len(fixed) else sphere_offset(target, rng)
+                point = place(centre, offset, rng)
+                if point is None or tuple(point) in chosen or not clear_of_others(point, own):
+                    continue
+                index = rng.getrandbits(16)
+                chosen[tuple(point)] = (index, target == square)
+                made += 1
+            assert made == count, "sphere points not found"
+        for (x, y, z), (index, hit) in chosen.items():
+            points.append((index, x, y, z))
+        expected.append(sum(hit for _, hit in chosen.values()))
+    points = shuffled(points, rng)
+    centroids = []
+    for own, centre in enumerate(centres):
+        for copy in range(copies):
+            centroids.append((((number & 0xF) << 12) | (own << 4) | copy, *centre))
+    record = Record(config, number, points, centroids, pass2=shuffled(points, rng))
+    record.check = lambda results: [result.count for result in results] == [
+        count for count in expected for _ in range(copies)]
+    return record
+
+
+def sphere_frames(numbers, rng):
+    corner = -32768
+    return [
+        sphere_frame(next(numbers), rng, 15, 65535, [(corner, corner, corner)], 30, 90, copies=24),
+        sphere_frame(next(numbers), rng, 15, 46341, [(corner + 7, corner + 300, corner + 81)], 30, 90,
+                     copies=24),
+        sphere_frame(next(numbers), rng, 15, 32767, [(-3, 5, 1)], 30, 90, copies=8),
+        sphere_frame(next(numbers), rng, 14, 16383, [(-16000, 100, -12)], 30, 80),
+        sphere_frame(next(numbers), rng, 13, 8191, [(corner + 9000, corner + 9000, corner + 9000),
+                                                   (20000, 21000, 19000)], 30, 60),
+        sphere_frame(next(numbers), rng, 12, 4095, [(-20000, -20000, -20000), (0, 0, 0),
+                                                   (20000, 20000, 20000), (-20000, 20000, 0)], 30, 40),
+        sphere_frame(next(numbers), rng, 12, 255, [(-20000, -20000, -20000), (0, 0, 0),
+                                                  (20000, 20000, 20000), (-20000, 20000, 0)], 30, 40),
+        sphere_frame(next(numbers), rng, 12, 1000, [(-20000, 100, 5000), (7, -7, -20000)], 30, 60),
+    ]
 
 
 RESET_CONFIG = Config(radius=200 | 0xABCD0000, origin_x=-1500, origin_y=-1700 & 0xFFFF,
