@@ -10,7 +10,6 @@ module bqu_clock_reset (
   output logic clk_ring,
   output logic test_mode,
   output logic core_reset,
-  output logic core_reset_next,
   output logic ring_reset
 );
 
@@ -37,16 +36,14 @@ module bqu_clock_reset (
     .clk       (clk_core),
     .reset_n_in(rst_core_n),
     .test_mode (test_mode),
-    .reset_out (core_reset),
-    .reset_next(core_reset_next)
+    .reset_out (core_reset)
   );
 
   bqu_reset_sync u_ring_reset_sync (
     .clk       (clk_ring),
     .reset_n_in(rst_ring_n),
     .test_mode (test_mode),
-    .reset_out (ring_reset),
-    .reset_next()
+    .reset_out (ring_reset)
   );
 
 endmodule

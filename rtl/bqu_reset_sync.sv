@@ -3,8 +3,7 @@ module bqu_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_out,
-  output logic reset_next
+  output logic reset_out
 );
 
   logic stage1_q;
@@ -18,9 +17,6 @@ module bqu_reset_sync (
     stage1_q <= !reset_n_in;
     stage2_q <= stage1_q;
   end
-
-  // What stage2_q takes at the next edge, for register copies of it near the ports
-  assign reset_next = stage1_q;
 
   // Scan tester drives the reset pin directly. The bypass is built from kit cells so that
   // synthesis can't fold it into the logic behind it, and case analysis on test_mode cuts

@@ -48,7 +48,6 @@ module bqu_top (
   logic test_mode;
   logic test_mode_tap;
   logic core_reset;
-  logic core_reset_next;
   logic ring_reset;
   logic mbist_active;
   logic func_reset;
@@ -65,15 +64,14 @@ module bqu_top (
     .clk_ring       (clk_ring_root),
     .test_mode      (test_mode),
     .core_reset     (core_reset),
-    .core_reset_next(core_reset_next),
     .ring_reset     (ring_reset)
   );
 
   // MBIST holds the functional logic in reset. Each stream port is gated by a flop of its
-  // own in its slice, which takes the synchronizer's next state, so the port closes at the
-  // edge the reset is seen; an MBIST run closes it with the logic's reset, one edge after
-  // the request is seen. The logic takes the reset one register later.
-  assign port_close_next = core_reset_next || mbist_active;
+  // own in its slice, loaded from the synchronized reset beside the logic's own reset
+  // register, so the port closes at the edge the logic enters reset. The copies hang on the
+  // synchronizer's output, never on its first stage, to keep that stage a plain chain.
+  assign port_close_next = core_reset || mbist_active;
 
   always_ff @(posedge clk) begin
     func_reset <= core_reset || mbist_active;
