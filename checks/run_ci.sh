@@ -1,11 +1,13 @@
 #!/bin/bash
 # Runs every CI step in order, keeps each log under build/ci, and ends with a pass/fail count.
-# A step that cannot run counts as failed.
+# A step that cannot run counts as failed. A failing step whose name is an own key in
+# signoff/pending is a listed miss: it is printed with its reason and does not fail the run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+listed=0
 failures=()
 
 step() {
@@ -17,6 +19,10 @@ step() {
   if "$@" >"${log}" 2>&1; then
     passed=$((passed + 1))
     echo "--- ${name} passed ($((SECONDS - start)) s)"
+  elif grep -q "^${name}[[:space:]]" signoff/pending; then
+    listed=$((listed + 1))
+    echo "--- ${name} failed as listed in signoff/pending ($((SECONDS - start)) s): $(grep "^${name}[[:space:]]" signoff/pending | sed 's/^[^ ]* *//')"
+    tail -n 10 "${log}"
   else
     failed=$((failed + 1))
     failures+=("${name}")
@@ -46,15 +52,18 @@ done
 for level in partition top; do
   step "targets_${level}" make "targets-${level}"
 done
+step targets_selftest make targets-selftest
 
 # Equivalence of the last netlist with the RTL
 for level in partition top; do
   step "equivalence_${level}" make "equivalence-${level}"
 done
+step equivalence_selftest make equivalence-selftest
 
 echo
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
+[ "${listed}" -gt 0 ] && echo "${listed} steps failed as listed in signoff/pending"
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

@@ -37,7 +37,12 @@ synthesized at ``LANES=4`` by a parameter override of the partition alone
 
 The macros count 702.2 um2 for each ``fakeram_256x64`` (16 in a partition) and 280.9 um2 for
 each ``fakeregfile_128x64`` (8 at the top). The partition at eight lanes is the nearer to the
-plan's 65,000 cells, though both are well under it. The top is 20% over its estimate of
+plan's 65,000 cells, though both are well under it.
+
+``LANES`` therefore stays at 8, the plan's value and the largest the plan accepts. The
+partition comes out 34% under the estimate of 65,000 cells because the estimate's 0.13 um2 a
+cell does not hold here: the lanes' squarers map to fewer, larger cells. No logic was added to
+reach the estimate. The top is 20% over its estimate of
 35,000 cells, mostly in the result merge's storage. With 12-beat merge queues (run T6,
 commit ``a0ed67f``) the top holds 72,044 cells and 20,544 registers, twice its estimate.
 
