@@ -261,7 +261,7 @@ def edges(rng):
         x, y, z = coordinate(config, cell, rng)
         centroids.append((0x380 + tag, x, y, z))
     outside = Record(config, next(numbers), points, centroids, pass2=shuffled(points, rng))
-    return [one_row, below, outside] + sphere_frames(numbers, rng)
+    return [one_row, below, outside] + sphere_frames(numbers, rng) + [past_row_frame(next(numbers), rng)]
 
 
 # Points on and just outside a sphere
@@ -418,6 +418,29 @@ def sphere_frames(numbers, rng):
                                                   (20000, 20000, 20000), (-20000, 20000, 0)], 30, 40),
         sphere_frame(next(numbers), rng, 12, 1000, [(-20000, 100, 5000), (7, -7, -20000)], 30, 60),
     ]
+
+
+def past_row_frame(number, rng, copies=48):
+    """A radius wider than the cells: the cell after the centroid's last row (dz = dy = +1) holds
+    points inside the radius that the walk must not reach, and the row holds 40 points. The
+    centroid's own row is long, so that queries wait in the partitions' queues."""
+    config = Config(radius=100, origin_x=-512, origin_y=-512, origin_z=-512, cell_shift=6, k=32)
+    centre = (-129, -129, -129)
+
+    def scatter(count, xs, ys, zs):
+        return [(rng.getrandbits(16), rng.randint(*xs), rng.randint(*ys), rng.randint(*zs))
+                for _ in range(count)]
+
+    row_hits = scatter(12, (-140, -100), (-128, -100), (-128, -100))
+    row_misses = scatter(28, (-256, -230), (-128, -65), (-128, -65))
+    past = scatter(10, (-64, -55), (-128, -120), (-128, -120))
+    own_row = scatter(320, (-256, -240), (-192, -180), (-192, -180))
+    points = shuffled(row_hits + row_misses + past + own_row, rng)
+    centroids = [(0x500 + copy, *centre) for copy in range(copies)]
+    record = Record(config, number, points, centroids, pass2=shuffled(points, rng))
+    hits = sorted(index for index, *_ in row_hits)
+    record.check = lambda results: all(sorted(result.indices) == hits for result in results)
+    return record
 
 
 RESET_CONFIG = Config(radius=200 | 0xABCD0000, origin_x=-1500, origin_y=-1700 & 0xFFFF,
