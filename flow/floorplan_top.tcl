@@ -185,9 +185,11 @@ foreach inst $regfiles {
 
 # The stream slices can be fenced into the mouths, at the pins that they serve
 set mouths {}
-if { $slice_fences } {
-  set mouths [list west 0 $west {u_pts_slice.* u_qry_slice.*} \
-    east [expr { $die_width - $east }] $die_width {u_res_slice.*}]
+if { "west" in $slice_fences } {
+  lappend mouths west 0 $west {u_pts_slice.* u_qry_slice.*}
+}
+if { "east" in $slice_fences } {
+  lappend mouths east [expr { $die_width - $east }] $die_width {u_res_slice.*}
 }
 foreach { side x0 x1 patterns } $mouths {
   set region [odb::dbRegion_create $block ${side}_mouth]

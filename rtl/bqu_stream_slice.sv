@@ -10,6 +10,7 @@ module bqu_stream_slice #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             open_next,
   input  logic             close_next,
 
@@ -76,7 +77,9 @@ module bqu_stream_slice #(
 
     assign skid_load = main_free ? skid_valid_q && (spare_valid_q || accept)
                                  : !skid_valid_q && accept;
-    assign skid_data_next  = main_free && spare_valid_q ? spare_data_q : in_data;
+    // A valid spare implies a valid skid, which loads only when the output frees, so the
+    // select needs no output ready and the port's ready stays off the 258 data selects
+    assign skid_data_next  = spare_valid_q ? spare_data_q : in_data;
     assign skid_valid_next = main_free ? skid_valid_q && (spare_valid_q || accept)
                                        : skid_valid_q || accept;
 
@@ -95,10 +98,17 @@ module bqu_stream_slice #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (spare_load) begin
-        spare_data_q <= in_data;
-      end
+    logic spare_clk;
+
+    bqu_clock_gate u_spare_gate (
+      .clk      (clk),
+      .enable   (spare_load),
+      .scan_en  (scan_en),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data_q <= in_data;
     end
 
     // A staged beat always finds room. The check waits for the reset to be known low.
@@ -127,8 +137,8 @@ module bqu_stream_slice #(
     end
   end
 
-  // Port gate. The copy takes the reset's next state, so the port closes at the same edge
-  // as the synchronizer's last stage, but the port's own flop drives only this gate.
+  // Port gate. The copy takes the synchronized reset, so the port closes at the edge its
+  // logic enters reset, and the port's own flop drives only this gate.
   always_ff @(posedge clk) begin
     closed_q <= close_next;
   end
@@ -136,14 +146,31 @@ module bqu_stream_slice #(
   assign port_ready = in_ready && !closed_q;
   assign port_valid = main_valid_q && !closed_q;
 
-  // Data
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_data_q <= skid_valid_q ? skid_data_q : in_data;
-    end
-    if (skid_load) begin
-      skid_data_q <= skid_data_next;
-    end
+  // Data, behind clock gates so that the output ready reaches two gate enables and not
+  // every data register's enable
+  logic main_clk;
+  logic skid_clk;
+
+  bqu_clock_gate u_main_gate (
+    .clk      (clk),
+    .enable   (main_load),
+    .scan_en  (scan_en),
+    .gated_clk(main_clk)
+  );
+
+  bqu_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data_q <= skid_valid_q ? skid_data_q : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= skid_data_next;
   end
 
   assign out_valid = main_valid_q;

@@ -172,6 +172,7 @@ module bqu_top (
     .WIDTH(70)
   ) u_pts_slice (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (func_reset),
     .open_next (pts_open_next),
     .close_next(port_close_next),
@@ -195,6 +196,7 @@ module bqu_top (
     .WIDTH(70)
   ) u_qry_slice (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (func_reset),
     .open_next (qry_open_next),
     .close_next(port_close_next),
@@ -456,6 +458,7 @@ module bqu_top (
     .OPEN_GATE  (1'b0)
   ) u_res_slice (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (func_reset),
     .open_next (1'b0),
     .close_next(port_close_next),

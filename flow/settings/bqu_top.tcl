@@ -12,9 +12,10 @@ set regfile_halo 1.0
 set hold_strip 2.0
 set regfile_gap 12.0
 set tap_distance 25
-# Fenced into the channel's mouths, the slices miss timing by 200 ps and crowd the channel
-# with slew buffers, until a register stage on the spine side takes the channel's length
-set slice_fences 0
+# Fenced into the channel's mouths, the slices crowd the channel: the west ones missed by
+# 200 ps with repeaters, and the east one alone took global routing to 700% at its mouth,
+# because its three 258-bit registers do not fit a 10 um strip. Sides listed here are fenced.
+set slice_fences {}
 # M1 holds the cells' pins, so signals route from M2 up
 set signal_layers {M2 M7}
 set pin_layers_horizontal {M4 M6}
