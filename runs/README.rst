@@ -130,6 +130,36 @@ so there is no DRC count.
      - n/a
      - 13,104
      - ``t6_top_merge_queues.rst``
+   * - T8
+     - ``bqu_top``
+     - placement
+     - -121.0 (``clk_core``)
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - not recorded
+     - ``t8_top_ports.rst``
+   * - T9
+     - ``bqu_top``
+     - placement
+     - -124.0 (``clk_core``)
+     - not recorded
+     - not recorded
+     - 36.2% of die over 100%
+     - n/a
+     - not recorded
+     - ``t8_top_ports.rst``
+   * - T10
+     - ``bqu_top``
+     - placement
+     - -83.1 (``clk_core``)
+     - not recorded
+     - not recorded
+     - 3.4% of die over 100%
+     - n/a
+     - 10,322
+     - ``t8_top_ports.rst``
 
-P3 and T7 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
+P3 and T10 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``.
