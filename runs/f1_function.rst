@@ -44,3 +44,31 @@ minutes at four cores) caught 23 of 30 mutants over all modules, under the bar o
 passed the control-logic draw. The survivors were partial products and a square table in the
 distance lanes, one query-queue bit, the rotator's valid and a reset value of the MBIST pass
 bits. The bench gets better tests for them; the design is not changed.
+
+With the sphere-boundary and past-row frames added to the edges run (``2ea697b``,
+``22d8c7c``), the mutant check passes at both levels on commit ``2ec1ab9`` (sign-off
+``--only lock,design,bench,mutants -j 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Time
+   * - ``bqu_partition``
+     - 28 caught, 2 survived
+     - 19 caught, 1 survived
+     - 432 s
+   * - ``bqu_top``
+     - 26 caught, 4 survived
+     - 17 caught, 3 survived
+     - 808 s
+
+The survivors still want better tests: the rotator's ``in_valid`` stuck at 1 and a point-store
+bank's ``lane_used`` stuck at 1 (both only add reads that no output uses, but the proof did not
+finish), a reset value of the partition's MBIST pass bits that shows only for a few cycles
+while ``done`` is low, a query queue's ``received`` count (throughput only), a table macro's
+BIST clear, the MBIST engine's drain flag and a wrapper's reset, a clock gate's scan enable
+(scan mode, which no run enters), and the ring node's commit stuck at 1, which a shadow write
+of ``ORIGIN_Y`` without commit would catch.
