@@ -1,4 +1,4 @@
-# Equivalence of each level's placed netlist with its RTL; the Makefile includes this file
+# Equivalence of each level's last netlist with its RTL; the Makefile includes this file
 EQUIVALENCE_DIR     ?= $(BUILD)/equivalence
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S  ?= 1200
@@ -14,13 +14,14 @@ bqu_top_RESET  :=
 
 SCAN_OUTPUTS := scan_out
 
-# The placed netlist comes with the layout's own stamps, so an up-to-date placement is not run
-# again. EQUIVALENCE_AS_PLACED=1 takes build/<level>/4_place.v as it lies and runs no stage.
-equivalence_netlist = $(if $(EQUIVALENCE_AS_PLACED),,$(BUILD)/$(1)/4_place.odb)
+# The netlist of the last stage comes with the layout's own stamps, so an up-to-date layout is
+# not run again. EQUIVALENCE_AS_PLACED=1 takes the netlist as it lies and runs no stage.
+EQUIVALENCE_STAGE ?= 6_final
+equivalence_netlist = $(if $(EQUIVALENCE_AS_PLACED),,$(BUILD)/$(1)/$(EQUIVALENCE_STAGE).odb)
 
 # $(1) level, $(2) work folder name, $(3) further settings
 define run_equivalence
-	@LEVEL=$(1) NETLIST=$(BUILD)/$(1)/4_place.v WORK_DIR=$(EQUIVALENCE_DIR)/$(2) \
+	@LEVEL=$(1) NETLIST=$(BUILD)/$(1)/$(EQUIVALENCE_STAGE).v WORK_DIR=$(EQUIVALENCE_DIR)/$(2) \
 	LIBS="$(SLOW_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	RTL_FILES="$(abspath $(RTL_FILES))" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CLOCKS="$($(1)_CLOCKS)" CONSTANTS="$($(1)_HELD)" \
