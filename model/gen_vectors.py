@@ -535,15 +535,41 @@ def errors(rng):
     return records
 
 
+def order_frame(config, number, rng, centroid_count=6):
+    """Each centroid at a cell centre with a point there and one a little less than the radius
+    away along each axis, in the six cells beside it. Pass 2 sends every group in reverse walk
+    order, so that any change of origin or cell size reorders the indices of the results."""
+    _, origin, shift, _ = config.effective()
+    size = 1 << shift
+    radius = config.radius & 0xFFFF
+    step = radius - rng.randint(1, size // 8)
+    assert size // 2 < step <= radius <= size
+    sites = [(x, y, z) for x in (2, 6, 10, 13) for y in (2, 6, 10, 13) for z in (2, 6, 10, 13)]
+    points = []
+    pass2 = []
+    centroids = []
+    for tag, site in enumerate(rng.sample(sites, centroid_count)):
+        centre = [origin[axis] + site[axis] * size + size // 2 for axis in range(3)]
+        group = []
+        for offset in ((0, 0, -1), (0, -1, 0), (-1, 0, 0), (0, 0, 0), (1, 0, 0), (0, 1, 0), (0, 0, 1)):
+            x, y, z = (centre[axis] + offset[axis] * step for axis in range(3))
+            group.append((rng.getrandbits(16), x, y, z))
+        points += shuffled(group, rng)
+        pass2 += group[::-1]
+        centroids.append((0x600 + tag, *centre))
+    return Record(config, number, points, centroids, pass2=pass2)
+
+
 def ring(rng):
     numbers = frame_numbers()
     configs = [random_config(rng, k=rng.choice([12, 20, 32])) for _ in range(8)]
-    names = ["unchanged", "written", "committed", "early", "late", "next", "near", "after_near",
-             "two_commits"]
-    use = [0, 0, 1, 2, 2, 3, 3, 4, 6]
+    configs[6] = Config(radius=470, origin_x=-4000, origin_y=-3000, origin_z=-5000, cell_shift=9, k=24)
+    names = ["unchanged", "written", "committed", "early", "late", "next", "near", "after_near"]
+    use = [0, 0, 1, 2, 2, 3, 3, 4]
     records = []
     for name, config_number in zip(names, use):
         records.append(small_frame(configs[config_number], next(numbers), rng, 64, 12))
+    records.append(order_frame(configs[6], next(numbers), rng))
     near_frame = records[6]
     alternative = Record(configs[4], near_frame.number, [], [], alternative_of=6)
     alternative.points = [Beat(beat.data, beat.user, beat.last) for beat in near_frame.points]
@@ -553,9 +579,23 @@ def ring(rng):
     return records
 
 
+# A planted fault clears bit 5 of word 17 in each marked macro. That word holds slots 136 to 143
+# and 2,184 to 2,191 in a partition, and cells 544 to 575 in the offset table, so the MBIST runs'
+# frames keep below 136 points and above cell 575, and every macro may carry the fault.
+FAULT_FREE_CELL = 576
+
+
+def mbist_frame(config, number, rng, points_count, centroid_count):
+    while True:
+        record = clustered_frame(config, number, rng, points_count, centroid_count, clusters=2, outside=0)
+        cells = [cell_index(*cell_of(beat.data, config)) for beat in record.points]
+        if min(cells) >= FAULT_FREE_CELL:
+            return record
+
+
 def mbist(rng, count):
     numbers = frame_numbers()
-    return [small_frame(DEFAULT_CONFIG, next(numbers), rng, 64, 20 if n == 1 else 10)
+    return [mbist_frame(DEFAULT_CONFIG, next(numbers), rng, 64, 20 if n == 1 else 10)
             for n in range(count)]
 
 

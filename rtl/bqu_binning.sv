@@ -16,13 +16,6 @@ module bqu_binning (
   input  logic [63:0]      pts_data,
   input  logic [4:0]       pts_user,
   input  logic             pts_last,
-  output logic             pts_open_next,
-
-  // Point port handshake, ahead of the west slice
-  input  logic             port_valid,
-  input  logic             port_ready,
-  input  logic             port_pass,
-  input  logic             port_last,
 
   // Configuration last received, and the frame's copy
   input  logic [15:0]      cfg_origin_x,
@@ -36,8 +29,8 @@ module bqu_binning (
   output logic [3:0]       frame_cell_shift,
 
   // Frame state
+  output logic             scatter_phase,
   output logic             query_phase,
-  output logic             query_phase_next,
   output logic [3:0]       frame_number,
   output logic             frame_error,
   input  logic             query_done,
@@ -82,7 +75,6 @@ module bqu_binning (
   phase_t      phase;
   phase_t      phase_next;
   logic        pts_open_q;
-  logic        port_hold_next;
   logic        prev_last;
   logic [3:0]  frame_q;
   logic        error_q;
@@ -114,7 +106,6 @@ module bqu_binning (
   logic        over_limit;
   logic        accept;
   logic        pass_end;
-  logic        scatter_phase;
 
   logic        waiting;
   logic [15:0] origin_x;
@@ -254,6 +245,8 @@ module bqu_binning (
   assign accept      = start || (own_beat && count_q != PASS_LIMIT);
   assign pass_end    = (start && pts_last) || wrong_pass || (own_beat && pts_last);
 
+  // The open level is also the port stage's, which closes the port itself after a beat that
+  // may end a pass, until this level has caught up with it
   assign pts_ready   = pts_open_q;
   assign frame_start = start;
 
@@ -341,15 +334,6 @@ module bqu_binning (
       prefix_word <= phase == PHASE_PREFIX ? prefix_word + 10'd1 : 10'd0;
     end
   end
-
-  // A beat that may end a pass (pts_tlast, or the other pass bit) closes the port for the
-  // next cycle. By then the beat has left the slice and the open level shows whether the
-  // pass ended, so the slice never takes a beat of the closed phases that follow. The
-  // open level is registered in the slice, next to the port, so its next value goes out.
-  assign port_hold_next = port_valid && port_ready && (port_last || port_pass != scatter_phase);
-  assign pts_open_next  = !reset && !port_hold_next
-                          && (phase_next == PHASE_WAIT || phase_next == PHASE_HIST || phase_next == PHASE_SCATTER);
-  assign query_phase_next = !reset && phase_next == PHASE_QUERY;
 
   // Frame number, error flag and pass length
   always_ff @(posedge clk) begin

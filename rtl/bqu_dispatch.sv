@@ -14,16 +14,8 @@ module bqu_dispatch (
   input  logic [4:0]        qry_user,
   input  logic              qry_last,
 
-  // Query port handshake, ahead of the west slice
-  input  logic              port_valid,
-  input  logic              port_ready,
-  input  logic [4:0]        port_user,
-  input  logic              port_last,
-  output logic              qry_open_next,
-
   // Frame state
   input  logic              query_phase,
-  input  logic              query_phase_next,
   input  logic [3:0]        frame_number,
   input  logic              frame_error,
   input  logic [15:0]       frame_origin_x,
@@ -55,8 +47,6 @@ module bqu_dispatch (
   logic        centroid;
   logic        take;
   logic        last_seen;
-  logic        port_closed;
-  logic        port_closed_next;
   logic [7:0]  outstanding;
 
   // Stage I: centroid as taken
@@ -172,26 +162,9 @@ module bqu_dispatch (
   assign qry_ready   = query_phase && !last_seen && (i_free || !centroid);
   assign take        = qry_valid && qry_ready;
 
-  // The port closes at the edge that takes the frame's last beat. The slice can still hold
-  // centroids of the frame at that point, so the dispatcher keeps reading it until its own
-  // copy of the last beat arrives. The open level is registered in the slice, next to the
-  // port, so its next value goes out.
-  always_comb begin
-    if (reset || !query_phase) begin
-      port_closed_next = 1'b0;
-    end else if (port_valid && port_ready && port_user[4:1] == frame_number && (port_user[0] || port_last)) begin
-      port_closed_next = 1'b1;
-    end else begin
-      port_closed_next = port_closed;
-    end
-  end
-
-  assign qry_open_next = query_phase_next && !port_closed_next;
-
-  always_ff @(posedge clk) begin
-    port_closed <= port_closed_next;
-  end
-
+  // The port stage closes the port at the edge that takes the frame's last beat. The slice
+  // and the port stage can still hold centroids of the frame at that point, so the dispatcher
+  // keeps reading until its own copy of the last beat arrives.
   always_ff @(posedge clk) begin
     if (reset || !query_phase) begin
       last_seen <= 1'b0;

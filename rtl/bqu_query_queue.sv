@@ -157,8 +157,20 @@ module bqu_query_queue #(
   assign head_length   = head[173 +: 117];
   assign head_nonempty = head[290 +: 9];
 
+  // Assertions wait for the first reset. From a random start state the reset register can read
+  // low before the pin's reset has reached it, while the other registers hold values that no
+  // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
+  // new values of the edge that sets it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
   // A query that finds the storage full is lost.
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_overflow : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !(store_write && stored_count == COUNT_W'(DEPTH) && !from_storage))
     else $error("query queue overflow");
 

@@ -128,7 +128,19 @@ module bqu_range_walker #(
     beat_reserve  <= reserve;
   end
 
-  a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Assertions wait for the first reset. From a random start state the reset register can read
+  // low before the pin's reset has reached it, while the other registers hold values that no
+  // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
+  // new values of the edge that sets it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_credit_range : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     credits <= CREDIT_W'(RESULT_DEPTH))
     else $error("result reservation above the queue depth");
 

@@ -152,10 +152,21 @@ module bqu_result_merge #(
   assign result_done = load && head[256];
   assign empty       = count == '0 && pin_valid == '0 && !out_valid;
 
-  // A queue never takes more beats than it holds. The check waits for the reset to be
-  // known low, so the unknown state before the first reset is not judged.
+  // Assertions wait for the first reset. From a random start state the reset register can read
+  // low before the pin's reset has reached it, while the other registers hold values that no
+  // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
+  // new values of the edge that sets it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  // A queue never takes more beats than it holds
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_no_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_no_overrun : assert property (@(posedge clk)
+      disable iff (reset !== 1'b0 || !$sampled(reset_seen))
       int'(count[p]) + int'(pin_valid[p]) - int'(pop[p]) <= DEPTH)
       else $error("result queue %0d overrun", p);
   end

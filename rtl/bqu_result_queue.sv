@@ -96,11 +96,24 @@ module bqu_result_queue #(
   assign head_data = stored_any ? storage[read_pointer][255:0] : beat[0];
   assign head_last = stored_any ? storage[read_pointer][256] : beats == 2'd1;
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Assertions wait for the first reset. From a random start state the reset register can read
+  // low before the pin's reset has reached it, while the other registers hold values that no
+  // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
+  // new values of the edge that sets it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !(list_done && 32'(stored_count) + 32'(stored_beats) > DEPTH))
     else $error("result queue overflow");
 
-  a_reserve_covers_list : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_reserve_covers_list : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
     !(list_done && list_reserve < beats))
     else $error("list longer than its reservation");
 

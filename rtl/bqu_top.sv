@@ -68,9 +68,9 @@ module bqu_top (
   );
 
   // MBIST holds the functional logic in reset. Each stream port is gated by a flop of its
-  // own in its slice, loaded from the synchronized reset beside the logic's own reset
-  // register, so the port closes at the edge the logic enters reset. The copies hang on the
-  // synchronizer's output, never on its first stage, to keep that stage a plain chain.
+  // own in its port stage, loaded from the synchronized reset beside the logic's own reset
+  // register, so the port closes at the edge the logic enters reset. The copies hang on
+  // the synchronizer's output, never on its first stage, to keep that stage a plain chain.
   assign port_close_next = core_reset || mbist_active;
 
   always_ff @(posedge clk) begin
@@ -162,53 +162,121 @@ module bqu_top (
     .pass             (mbist_pass)
   );
 
-  // West slices
-  logic        pts_open_next;
+  // West port stages at the pins, and slices in the spine
+  logic        pts_scatter;
+  logic        pts_stage_valid;
+  logic [69:0] pts_stage_beat;
+  logic [2:0]  pts_fill;
+  logic        pts_drain;
   logic        pts_valid;
   logic        pts_ready;
   logic [69:0] pts_beat;
 
-  bqu_stream_slice #(
-    .WIDTH(70)
-  ) u_pts_slice (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (func_reset),
-    .open_next (pts_open_next),
-    .close_next(port_close_next),
-    .in_valid  (pts_tvalid),
-    .in_ready  (),
-    .in_data   ({pts_tlast, pts_tuser, pts_tdata}),
-    .out_valid (pts_valid),
-    .out_ready (pts_ready),
-    .out_data  (pts_beat),
-    .port_ready(pts_tready),
-    .port_valid(),
-    .empty     ()
+  bqu_port_stage #(
+    .QUERY(1'b0)
+  ) u_pts_port (
+    .clk          (clk),
+    .reset        (func_reset),
+    .close_next   (port_close_next),
+    .port_valid   (pts_tvalid),
+    .port_ready   (pts_tready),
+    .port_data    (pts_tdata),
+    .port_user    (pts_tuser),
+    .port_last    (pts_tlast),
+    .beat_valid   (pts_stage_valid),
+    .beat         (pts_stage_beat),
+    .slice_fill   (pts_fill),
+    .slice_drain  (pts_drain),
+    .open_level   (pts_ready),
+    .scatter_phase(pts_scatter),
+    .frame_number (4'd0)
   );
 
-  logic        qry_open_next;
+  bqu_stream_slice #(
+    .WIDTH      (70),
+    .INPUT_STAGE(1'b1),
+    .OPEN_GATE  (1'b0)
+  ) u_pts_slice (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset       (func_reset),
+    .open_next   (1'b0),
+    .close_next  (1'b0),
+    .in_valid    (pts_stage_valid),
+    .in_ready    (),
+    .in_data     (pts_stage_beat),
+    .out_valid   (pts_valid),
+    .out_ready   (pts_ready),
+    .out_data    (pts_beat),
+    .port_ready  (),
+    .port_valid  (),
+    .fill        (pts_fill),
+    .empty       (),
+    .pair_count  (2'd0),
+    .pair_pointer(1'b0),
+    .pair_waiting(),
+    .pair_entry0 (),
+    .pair_entry1 ()
+  );
+
+  // The binning's ready is a register, so the point port stage can count the drain in the
+  // same cycle and keep the full rate
+  assign pts_drain = pts_valid && pts_ready;
+
+  logic        query_phase;
+  logic [3:0]  frame_number;
+  logic        qry_stage_valid;
+  logic [69:0] qry_stage_beat;
+  logic [2:0]  qry_fill;
   logic        qry_valid;
   logic        qry_ready;
   logic [69:0] qry_beat;
 
+  bqu_port_stage #(
+    .QUERY(1'b1)
+  ) u_qry_port (
+    .clk          (clk),
+    .reset        (func_reset),
+    .close_next   (port_close_next),
+    .port_valid   (qry_tvalid),
+    .port_ready   (qry_tready),
+    .port_data    (qry_tdata),
+    .port_user    (qry_tuser),
+    .port_last    (qry_tlast),
+    .beat_valid   (qry_stage_valid),
+    .beat         (qry_stage_beat),
+    .slice_fill   (qry_fill),
+    .slice_drain  (1'b0),
+    .open_level   (query_phase),
+    .scatter_phase(1'b0),
+    .frame_number (frame_number)
+  );
+
   bqu_stream_slice #(
-    .WIDTH(70)
+    .WIDTH      (70),
+    .INPUT_STAGE(1'b1),
+    .OPEN_GATE  (1'b0)
   ) u_qry_slice (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (func_reset),
-    .open_next (qry_open_next),
-    .close_next(port_close_next),
-    .in_valid  (qry_tvalid),
-    .in_ready  (),
-    .in_data   ({qry_tlast, qry_tuser, qry_tdata}),
-    .out_valid (qry_valid),
-    .out_ready (qry_ready),
-    .out_data  (qry_beat),
-    .port_ready(qry_tready),
-    .port_valid(),
-    .empty     ()
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset       (func_reset),
+    .open_next   (1'b0),
+    .close_next  (1'b0),
+    .in_valid    (qry_stage_valid),
+    .in_ready    (),
+    .in_data     (qry_stage_beat),
+    .out_valid   (qry_valid),
+    .out_ready   (qry_ready),
+    .out_data    (qry_beat),
+    .port_ready  (),
+    .port_valid  (),
+    .fill        (qry_fill),
+    .empty       (),
+    .pair_count  (2'd0),
+    .pair_pointer(1'b0),
+    .pair_waiting(),
+    .pair_entry0 (),
+    .pair_entry1 ()
   );
 
   // Binning, dispatch and frame configuration
@@ -217,9 +285,6 @@ module bqu_top (
   logic [15:0]         frame_origin_y;
   logic [15:0]         frame_origin_z;
   logic [3:0]          frame_cell_shift;
-  logic                query_phase;
-  logic                query_phase_next;
-  logic [3:0]          frame_number;
   logic                frame_error;
   logic                query_done;
   logic [7:0]          table_ren;
@@ -246,11 +311,6 @@ module bqu_top (
     .pts_data        (pts_beat[63:0]),
     .pts_user        (pts_beat[68:64]),
     .pts_last        (pts_beat[69]),
-    .pts_open_next   (pts_open_next),
-    .port_valid      (pts_tvalid),
-    .port_ready      (pts_tready),
-    .port_pass       (pts_tuser[0]),
-    .port_last       (pts_tlast),
     .cfg_origin_x    (cfg_origin_x),
     .cfg_origin_y    (cfg_origin_y),
     .cfg_origin_z    (cfg_origin_z),
@@ -260,8 +320,8 @@ module bqu_top (
     .frame_origin_y  (frame_origin_y),
     .frame_origin_z  (frame_origin_z),
     .frame_cell_shift(frame_cell_shift),
+    .scatter_phase   (pts_scatter),
     .query_phase     (query_phase),
-    .query_phase_next(query_phase_next),
     .frame_number    (frame_number),
     .frame_error     (frame_error),
     .query_done      (query_done),
@@ -299,13 +359,7 @@ module bqu_top (
     .qry_data        (qry_beat[63:0]),
     .qry_user        (qry_beat[68:64]),
     .qry_last        (qry_beat[69]),
-    .port_valid      (qry_tvalid),
-    .port_ready      (qry_tready),
-    .port_user       (qry_tuser),
-    .port_last       (qry_tlast),
-    .qry_open_next   (qry_open_next),
     .query_phase     (query_phase),
-    .query_phase_next(query_phase_next),
     .frame_number    (frame_number),
     .frame_error     (frame_error),
     .frame_origin_x  (frame_origin_x),
@@ -428,13 +482,12 @@ module bqu_top (
   // Top chains are stitched after placement
   assign scan_out[31:24] = '0;
 
-  // Result merge and east slice
+  // Result merge, slice and east port stage
   logic         merge_valid;
   logic         merge_ready;
   logic [255:0] merge_data;
   logic         merge_last;
   logic         merge_user;
-  logic [257:0] res_beat;
 
   bqu_result_merge u_merge (
     .clk           (clk),
@@ -452,29 +505,60 @@ module bqu_top (
     .empty         (merge_empty)
   );
 
+  logic [1:0]   res_count;
+  logic         res_pointer;
+  logic         res_waiting;
+  logic [257:0] res_entry0;
+  logic [257:0] res_entry1;
+  logic [257:0] res_beat;
+
   bqu_stream_slice #(
     .WIDTH      (258),
     .INPUT_STAGE(1'b1),
-    .OPEN_GATE  (1'b0)
+    .OPEN_GATE  (1'b0),
+    .OUTPUT_PAIR(1'b1)
   ) u_res_slice (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .reset     (func_reset),
-    .open_next (1'b0),
-    .close_next(port_close_next),
-    .in_valid  (merge_valid),
-    .in_ready  (merge_ready),
-    .in_data   ({merge_user, merge_last, merge_data}),
-    .out_valid (),
-    .out_ready (res_tready),
-    .out_data  (res_beat),
-    .port_ready(),
-    .port_valid(res_tvalid),
-    .empty     (res_slice_empty)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset       (func_reset),
+    .open_next   (1'b0),
+    .close_next  (1'b0),
+    .in_valid    (merge_valid),
+    .in_ready    (merge_ready),
+    .in_data     ({merge_user, merge_last, merge_data}),
+    .out_valid   (),
+    .out_ready   (1'b0),
+    .out_data    (),
+    .port_ready  (),
+    .port_valid  (),
+    .fill        (),
+    .empty       (res_slice_empty),
+    .pair_count  (res_count),
+    .pair_pointer(res_pointer),
+    .pair_waiting(res_waiting),
+    .pair_entry0 (res_entry0),
+    .pair_entry1 (res_entry1)
   );
 
-  assign res_tdata  = res_beat[255:0];
-  assign res_tlast  = res_beat[256];
-  assign res_tuser  = res_beat[257];
+  // Result port stage at the east pins, the only registers that res_tready reaches
+  bqu_res_port #(
+    .WIDTH(258)
+  ) u_res_port (
+    .clk         (clk),
+    .reset       (func_reset),
+    .close_next  (port_close_next),
+    .port_valid  (res_tvalid),
+    .port_ready  (res_tready),
+    .port_data   (res_beat),
+    .beat_waiting(res_waiting),
+    .entry0      (res_entry0),
+    .entry1      (res_entry1),
+    .count       (res_count),
+    .read_pointer(res_pointer)
+  );
+
+  assign res_tdata = res_beat[255:0];
+  assign res_tlast = res_beat[256];
+  assign res_tuser = res_beat[257];
 
 endmodule
