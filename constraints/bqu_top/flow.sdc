@@ -19,7 +19,18 @@ if {[catch {source /opt/signoff/sdc.tcl}] && ![info exists ::clock_tree_built]} 
 
 source $constraints_dir/functional_ports.sdc
 source $constraints_dir/tap_ports.sdc
-source $constraints_dir/scan_ports.sdc
+# The chain pins as functional mode times them: a tenth of the core period outside. That binds
+# harder than the tester's budget of shift mode, and the flow repairs only what it reads; with
+# the tester's budget here, a chain's input into a partition missed by 41 ps and a chain's
+# output by 149 ps in functional mode (run T14).
+source $constraints_dir/idle_scan_ports.sdc
+
+# Resets: one core period to their synchronizers, as in functional use. In shift and capture
+# the synchronizers are bypassed and the tester drives the pins in step with scan_clk, and
+# hold from them is timed: left out here, it missed by 81 ps in shift mode (run T14).
+set_max_delay 666.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 0 [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {rst_core_n rst_ring_n}]
 source $constraints_dir/crossings.sdc
 source $constraints_dir/scan_crossings.sdc
 
@@ -27,3 +38,9 @@ source $constraints_dir/scan_crossings.sdc
 # scan_clk passes the root muxes. Its paths are bounded to a tck period, so that they
 # don't steer the layout.
 set_max_delay 20000 -ignore_clock_latency -through [get_pins u_clock_reset.u_test_mode_buf/Y]
+# For the same reason its change never meets a clock edge at the root muxes, so the gating
+# hold check there, between the tck register and clk_ring or clk_core, has no meaning.
+set_false_path -hold -through [get_pins u_clock_reset.u_test_mode_buf/Y]
+# The reset synchronizers' bypass passes the raw pin only in test mode, where the tester
+# drives the reset in step with scan_clk, so the raw leg is timed for hold alone here.
+set_false_path -setup -through [get_pins {u_clock_reset.u_core_reset_sync.u_bypass/A1 u_clock_reset.u_ring_reset_sync.u_bypass/A1}]

@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints_dir/environment.sdc
 source /opt/signoff/sdc.tcl
 source $constraints_dir/functional_ports.sdc
+source $constraints_dir/functional_resets.sdc
 source $constraints_dir/tap_ports.sdc
 source $constraints_dir/idle_scan_ports.sdc
 source $constraints_dir/crossings.sdc

@@ -23,9 +23,3 @@ set_input_delay {*}$ring_outside -max 2250 [get_ports ring_in_*]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 2250 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
-
-# The core and ring resets are asynchronous pins, so each gets one core period to its
-# synchronizer and no hold check, in place of an input delay.
-set_max_delay 666.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# A pin with no clock of its own has no hold relation to the registers it reaches.
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
