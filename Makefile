@@ -17,6 +17,7 @@ corner_libs = $(foreach vt,$(VT_NAMES), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -26,6 +27,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(DONT_USE) SDF* ICG* DHL* DLL*
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# A level's synthesis reruns only when the modules under it change
+bqu_partition_RTL := $(addprefix rtl/,$(addsuffix .sv,bqu_clock_gate bqu_compactor bqu_distance_lane \
+  bqu_mbist_engine bqu_partition bqu_point_store bqu_query_queue bqu_range_walker bqu_result_queue \
+  bqu_rotator bqu_sram_256x64))
+bqu_top_RTL := $(RTL_FILES)
 
 # Levels
 bqu_partition_MACROS := fakeram_256x64
@@ -37,9 +43,9 @@ bqu_top_PARAMETERS :=
 bqu_top_BLACKBOXES := bqu_partition
 bqu_top_BLOCKS := bqu_partition
 
-# The partition's own views, for the top: abstract LEF and slow-corner timing model
+# The partition's own views, for the top: abstract LEF and a timing model for each corner
 PARTITION_VIEWS := $(BUILD)/bqu_partition/views
-PARTITION_ABSTRACT_SOURCE ?= 4_place
+PARTITION_ABSTRACT_SOURCE ?= 6_final
 
 # Flow constraints by level, until then a scratch file in the level's build folder
 flow_sdc = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/$(1)/scratch.sdc)
@@ -65,12 +71,14 @@ pdn-partition: $(BUILD)/bqu_partition/3_pdn.odb
 place-partition: $(BUILD)/bqu_partition/4_place.odb
 views-partition: $(PARTITION_VIEWS)/bqu_partition.lef
 picture-partition: $(BUILD)/bqu_partition/4_place.png
+picture-final-partition: $(BUILD)/bqu_partition/6_final.png
 
 synth-top: $(BUILD)/bqu_top/1_synth.v
 floorplan-top: $(BUILD)/bqu_top/2_floorplan.odb
 pdn-top: $(BUILD)/bqu_top/3_pdn.odb
 place-top: $(BUILD)/bqu_top/4_place.odb
 picture-top: $(BUILD)/bqu_top/4_place.png
+picture-final-top: $(BUILD)/bqu_top/6_final.png
 
 synth-partition-lanes4: $(BUILD)/bqu_partition_lanes4/1_synth.v
 
@@ -85,9 +93,9 @@ endef
 FORCE:
 
 # Environment of every layout stage
-layout_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) FLOW_DIR=$(abspath flow) \
+layout_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) FLOW_DIR=$(abspath flow) FLOW_HOOKS=$(abspath tools/hooks) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath $(call flow_sdc,$(1))) \
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	MACRO_LEFS="$(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)" \
 	MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	BLOCK_VIEWS="$(abspath $(PARTITION_VIEWS))" PARTITION_ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
@@ -106,6 +114,40 @@ include tools/flow.mk
 include tools/bench.mk
 include tools/equivalence.mk
 include checks/checks.mk
+include checks/gatesim.mk
+include checks/figures.mk
+
+# Hand-off views of the partition for the top: layout, abstract, timing per corner, netlist,
+# parasitics and constraints, gathered in one folder
+HANDOFF := $(BUILD)/bqu_partition/handoff
+.PHONY: handoff-partition
+handoff-partition: $(BUILD)/bqu_partition/6_final.gds $(PARTITION_VIEWS)/bqu_partition.lef
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/bqu_partition/6_final.gds $(HANDOFF)/bqu_partition.gds
+	cp $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_LIBS) $(HANDOFF)/
+	cp $(BUILD)/bqu_partition/6_final.v $(HANDOFF)/bqu_partition.v
+	cp $(BUILD)/bqu_partition/6_final.spef $(HANDOFF)/bqu_partition.spef
+	cp constraints/bqu_partition/*.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Every level from the committed sources to GDS, the sign-off command at each level, one run
+# at a time, and the project's own checks of the final layouts
+# Power sources of the top's drop analysis, made from the power-grid stage's bump sites; the
+# sign-off configuration includes the committed file, and CI compares it with a fresh one
+.PHONY: bump-sources bump-sources-check
+BUMP_SOURCES = $(PYTHON_EXE) flow/bump_sources.py $(BUILD)/bqu_top/reports/bumps.txt $(BUILD)/bqu_top/3_pdn.def \
+  flow/settings/bqu_top.tcl
+bump-sources: $(BUILD)/bqu_top/3_pdn.odb flow/bump_sources.py
+	$(BUMP_SOURCES) > signoff/bqu_top_bumps.toml
+bump-sources-check: $(BUILD)/bqu_top/3_pdn.odb flow/bump_sources.py
+	$(BUMP_SOURCES) > $(BUILD)/bqu_top/bumps.toml
+	cmp $(BUILD)/bqu_top/bumps.toml signoff/bqu_top_bumps.toml || { echo "signoff/bqu_top_bumps.toml is out of date: make bump-sources"; exit 1; }
+
+.PHONY: signoff
+signoff: handoff-partition gds-top
+	signoff run signoff/bqu_partition.toml
+	signoff run signoff/bqu_top.toml
+	$(MAKE) routed-partition routed-top gatesim figures-partition figures-top flat-timing
 
 # Every CI step, with a pass/fail count at the end
 .PHONY: ci
@@ -115,7 +157,7 @@ ci:
 # Stages of one level
 define level_rules
 $(BUILD)/$(1)/stamps/synth: STAMP_WORDS = $$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
-$(BUILD)/$(1)/stamps/synth: $(RTL_FILES) $$(call sdc_inputs,$(1)) tools/synth.tcl FORCE
+$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) $$(call sdc_inputs,$(1)) tools/synth.tcl FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
@@ -129,7 +171,8 @@ $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/floorplan_$(2).tcl 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	$$(call run_layout,$(1),floorplan,floorplan_$(2).tcl)
 
-$(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/2_floorplan.odb flow/pdn_$(2).tcl flow/load.tcl flow/settings/$(1).tcl FORCE
+$(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/2_floorplan.odb flow/pdn_$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
+    tools/hooks/pdngen_options.tcl FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
@@ -145,10 +188,64 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
 
 $(BUILD)/$(1)/4_place.png: $(BUILD)/$(1)/4_place.odb flow/picture.py
 	$$(call run_picture,$(1),4_place)
+
+$(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.odb flow/picture.py
+	$$(call run_picture,$(1),6_final)
 endef
 
-bqu_top_VIEWS = $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_VIEWS)/bqu_partition_slow.lib
-$(PARTITION_VIEWS)/bqu_partition_slow.lib: $(PARTITION_VIEWS)/bqu_partition.lef ;
+# Stages after placement: $(1) level, $(2) stage, $(3) input database, $(4) output database
+define routed_stage_rules
+$(BUILD)/$(1)/stamps/$(2): STAMP_WORDS = $$(DONT_USE)
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3) flow/$(2).tcl flow/load.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl) \
+    flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
+
+$(BUILD)/$(1)/$(4): $(BUILD)/$(1)/stamps/$(2)
+	$$(call run_layout,$(1),$(2),$(2).tcl)
+endef
+
+ROUTED_STAGES := cts:4_place.odb:5_cts.odb grt:5_cts.odb:6_1_grt.odb route:6_1_grt.odb:6_2_route.odb \
+  eco:6_2_route.odb:6_3_eco.odb final:6_3_eco.odb:6_final.odb
+stage_field = $(word $(2),$(subst :, ,$(1)))
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTED_STAGES),$(eval $(call routed_stage_rules,$(level),$(call stage_field,$(stage),1),$(call stage_field,$(stage),2),$(call stage_field,$(stage),3)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb ;))
+
+.PHONY: picture-final-partition picture-final-top cts-partition grt-partition route-partition eco-partition final-partition gds-partition
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
+cts-partition: $(BUILD)/bqu_partition/5_cts.odb
+grt-partition: $(BUILD)/bqu_partition/6_1_grt.odb
+route-partition: $(BUILD)/bqu_partition/6_2_route.odb
+eco-partition: $(BUILD)/bqu_partition/6_3_eco.odb
+final-partition: $(BUILD)/bqu_partition/6_final.odb
+gds-partition: $(BUILD)/bqu_partition/6_final.gds
+cts-top: $(BUILD)/bqu_top/5_cts.odb
+grt-top: $(BUILD)/bqu_top/6_1_grt.odb
+route-top: $(BUILD)/bqu_top/6_2_route.odb
+eco-top: $(BUILD)/bqu_top/6_3_eco.odb
+final-top: $(BUILD)/bqu_top/6_final.odb
+gds-top: $(BUILD)/bqu_top/6_final.gds
+
+# GDS: the DEF streamed with the cells' layouts by KLayout. The SRAM macros have no layout.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+bqu_top_GDS := $(BUILD)/bqu_partition/6_final.gds
+
+.SECONDEXPANSION:
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $$(%_GDS)
+	@mkdir -p $(BUILD)/$*/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/gds/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef \
+	  $(LEF_DIR)/fakeregfile_128x64.lef $(if $($*_BLOCKS),$(PARTITION_VIEWS)/bqu_partition.lef) \
+	  --reference-dir $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=$* \
+	  -rd in_def=$(BUILD)/$*/6_final.def -rd in_files="$(CELL_GDS) $($*_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+
+PARTITION_LIBS := $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/bqu_partition_$(corner).lib)
+bqu_top_VIEWS = $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_LIBS)
+$(PARTITION_LIBS): $(PARTITION_VIEWS)/bqu_partition.lef ;
 
 $(eval $(call level_rules,bqu_partition,partition))
 $(eval $(call level_rules,bqu_top,top))
@@ -159,7 +256,9 @@ $(BUILD)/bqu_partition/stamps/views: $(BUILD)/bqu_partition/$(PARTITION_ABSTRACT
 	$(update_stamp)
 
 $(PARTITION_VIEWS)/bqu_partition.lef: $(BUILD)/bqu_partition/stamps/views
-	$(call run_layout,bqu_partition,views,views.tcl)
+	$(call run_layout,bqu_partition,views_slow,views.tcl)
+	$(call run_layout,bqu_partition,views_typical,views.tcl)
+	$(call run_layout,bqu_partition,views_fast,views.tcl)
 
 # Cell count of the partition at four lanes
 $(BUILD)/bqu_partition_lanes4/1_synth.v: $(BUILD)/bqu_partition/stamps/synth

@@ -36,6 +36,8 @@
       "rtl/bqu_dispatch.sv",
       "rtl/bqu_frame_config.sv",
       "rtl/bqu_mbist_seq.sv",
+      "rtl/bqu_port_stage.sv",
+      "rtl/bqu_res_port.sv",
       "rtl/bqu_reset_sync.sv",
       "rtl/bqu_result_merge.sv",
       "rtl/bqu_ring_node.sv",

@@ -14,8 +14,10 @@
     "rtl/bqu_mbist_seq.sv",
     "rtl/bqu_partition.sv",
     "rtl/bqu_point_store.sv",
+    "rtl/bqu_port_stage.sv",
     "rtl/bqu_query_queue.sv",
     "rtl/bqu_range_walker.sv",
+    "rtl/bqu_res_port.sv",
     "rtl/bqu_reset_sync.sv",
     "rtl/bqu_result_merge.sv",
     "rtl/bqu_result_queue.sv",

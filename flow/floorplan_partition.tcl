@@ -34,6 +34,25 @@ set row_width [expr { $pairs_per_row * $pair_width }]
 
 proc snap_up { value step } { expr { ceil($value / $step - 1e-9) * $step } }
 
+# Macro pins are as wide as an M4 wire, so the router reaches them only on a track: the
+# macro moves by less than a track pitch until its pins' centres sit on M4 tracks
+proc on_pin_tracks { inst y orientation direction } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [$inst getMaster]
+  set pitch [expr { round(0.048 * $dbu) }]
+  set offset [expr { round(0.012 * $dbu) }]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } { break }
+  }
+  set box [$mterm getBBox]
+  set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $orientation in {R180 MX} } { set centre [expr { [$master getHeight] - $centre }] }
+  set position [expr { round($y * $dbu) + $centre - $offset }]
+  set tracks [expr { $direction eq "up" ? ceil(double($position) / $pitch) : floor(double($position) / $pitch) }]
+  return [expr { (int($tracks) * $pitch - $centre + $offset) / double($dbu) }]
+}
+
 # Rows, tracks, macros and taps for one outline; run once to measure the taps, then for good
 proc lay_out { width height } {
   global rams ram_width ram_height pairs_per_row pair_width sram_channel sram_halo tap_distance
@@ -47,11 +66,11 @@ proc lay_out { width height } {
     set side [expr { $index % 2 }]
     set x [expr { $pair * $pair_width + $side * ($ram_width + $sram_channel) }]
     if { $row == 0 } {
-      set y [expr { $height - $ram_height }]
       set orientation [lindex {MY R0} $side]
+      set y [on_pin_tracks $inst [expr { $height - $ram_height }] $orientation down]
     } else {
-      set y 0
       set orientation [lindex {R180 MX} $side]
+      set y [on_pin_tracks $inst 0 $orientation up]
     }
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

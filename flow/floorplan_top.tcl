@@ -17,6 +17,75 @@ proc area_of { master } {
   expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }
 }
 
+proc port_cone { ports } {
+  set block [ord::get_db_block]
+  set cone {}
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    set frontier [list $net]
+    set depth 0
+    while { [llength $frontier] > 0 && $depth < 8 } {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if { [$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal] } { continue }
+          if { [$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal] } { continue }
+          if { [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } { continue }
+          if { [dict exists $cone [$inst getName]] } { continue }
+          dict set cone [$inst getName] $inst
+          foreach other [$inst getITerms] {
+            set forward [expr { [$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal] }]
+            if { $forward && [$other getNet] ne "NULL" } { lappend next [$other getNet] }
+          }
+        }
+      }
+      set frontier $next
+      incr depth
+    }
+  }
+  dict values $cone
+}
+
+# Gates that feed a port stage's registers from the spine's registers, so that the spine's
+# long wire ends at the mouth and the logic behind it sits beside the register it feeds
+proc register_cone { registers } {
+  set cone {}
+  set frontier {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL" } {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set depth 0
+  while { [llength $frontier] > 0 && $depth < 8 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } { continue }
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } { continue }
+        if { [dict exists $cone [$inst getName]] } { continue }
+        dict set cone [$inst getName] $inst
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" } { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+    incr depth
+  }
+  dict values $cone
+}
+
+# Port-stage cells of a mouth; the result select stays by its entries in the spine
+proc mouth_member { side name } {
+  if { $side eq "west" } { return [expr { [string match u_pts_port.* $name] || [string match u_qry_port.* $name] }] }
+  expr { [string match u_res_port.* $name] && ![string match u_res_port.select* $name] }
+}
+
 set partitions {}
 set regfiles {}
 set cell_area 0.0
@@ -30,11 +99,29 @@ foreach inst [$block getInsts] {
     lappend regfiles $inst
   } else {
     set cell_area [expr { $cell_area + [area_of $master] }]
-    if { [string match u_res_slice.* $name] } {
+    if { [string match u_res_port.* $name] && ![string match u_res_port.select* $name] } {
       dict set slice_area east [expr { [dict get $slice_area east] + [area_of $master] }]
-    } elseif { [string match u_pts_slice.* $name] || [string match u_qry_slice.* $name] } {
+    } elseif { [string match u_pts_port.* $name] || [string match u_qry_port.* $name] } {
       dict set slice_area west [expr { [dict get $slice_area west] + [area_of $master] }]
     }
+  }
+}
+foreach { side port_names } { west {pts_* qry_*} east {res_tready res_tvalid} } {
+  if { $side ni $slice_fences } { continue }
+  set ports {}
+  foreach name $port_names {
+    foreach bterm [$block getBTerms] {
+      if { [string match $name [$bterm getName]] } { lappend ports $bterm }
+    }
+  }
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isSequential] && [mouth_member $side [$inst getName]] } { lappend registers $inst }
+  }
+  set gates [dict create]
+  foreach inst [concat [port_cone $ports] [register_cone $registers]] { dict set gates [$inst getName] $inst }
+  foreach inst [dict values $gates] {
+    dict set slice_area $side [expr { [dict get $slice_area $side] + [area_of [$inst getMaster]] }]
   }
 }
 set by_name { apply { { a b } { string compare [$a getName] [$b getName] } } }
@@ -55,13 +142,34 @@ set channel_bottom $partition_height
 set channel_top [expr { floor(($partition_height + $partition_channel) / $track_step + 1e-9) * $track_step }]
 set channel [expr { $channel_top - $channel_bottom }]
 proc snap_up { value step } { expr { ceil($value / $step - 1e-9) * $step } }
+
+# Macro pins are as wide as an M4 wire, so the router reaches them only on a track: the
+# macro moves by less than a track pitch until its pins' centres sit on M4 tracks
+proc on_pin_tracks { inst y orientation direction } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [$inst getMaster]
+  set pitch [expr { round(0.048 * $dbu) }]
+  set offset [expr { round(0.012 * $dbu) }]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } { break }
+  }
+  set box [$mterm getBBox]
+  set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $orientation in {R180 MX} } { set centre [expr { [$master getHeight] - $centre }] }
+  set position [expr { round($y * $dbu) + $centre - $offset }]
+  set tracks [expr { $direction eq "up" ? ceil(double($position) / $pitch) : floor(double($position) / $pitch) }]
+  return [expr { (int($tracks) * $pitch - $centre + $offset) / double($dbu) }]
+}
 set die_height [snap_up [expr { 2 * $partition_height + $channel }] $row_height]
 
-# The stream slices sit in the channel's mouths and the rest of the top logic in the spine
+# The west port stages and the result slice sit in the channel's mouths, the rest of the top
+# logic in the spine
 proc logic_regions { std_area } {
   global utilization slice_area channel regfile_area die_height
-  set west [snap_up [expr { [dict get $slice_area west] / $utilization / $channel }] 0.432]
-  set east [snap_up [expr { [dict get $slice_area east] / $utilization / $channel }] 0.432]
+  global mouth_min_width mouth_utilization
+  set west [snap_up [expr { max([dict get $slice_area west] / $mouth_utilization / $channel, $mouth_min_width) }] 0.432]
+  set east [snap_up [expr { max([dict get $slice_area east] / $mouth_utilization / $channel, $mouth_min_width) }] 0.432]
   set spine_logic [expr { $std_area - [dict get $slice_area west] - [dict get $slice_area east] }]
   set spine [snap_up [expr { ($spine_logic / $utilization + $regfile_area) / $die_height }] 0.432]
   list $spine $west $east
@@ -69,7 +177,7 @@ proc logic_regions { std_area } {
 
 proc lay_out { spine } {
   global partitions regfiles partition_width partition_height channel_top channel_bottom die_height
-  global regfile_width regfile_height regfile_gap tap_distance regfile_halo
+  global regfile_width regfile_height regfile_gap tap_distance regfile_halo regfile_corridor
   set die_width [expr { 2 * $partition_width + $spine }]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
     -site asap7sc7p5t
@@ -92,14 +200,15 @@ proc lay_out { spine } {
     set group [expr { $index / 4 }]
     set column [expr { $index % 2 }]
     set level [expr { ($index / 2) % 2 }]
-    set x [expr { $column ? $east_x - $regfile_width : $partition_width }]
+    set x [expr { $column ? $east_x - $regfile_width - $regfile_corridor : $partition_width + $regfile_corridor }]
+    set orientation [expr { $column ? "R0" : "MY" }]
     if { $group == 0 } {
-      set y [expr { $channel_top + $regfile_gap + $level * $regfile_height }]
+      set y [on_pin_tracks $inst [expr { $channel_top + $regfile_gap + $level * $regfile_height }] $orientation up]
     } else {
-      set y [expr { $channel_bottom - $regfile_gap - (2 - $level) * $regfile_height }]
+      set y [on_pin_tracks $inst [expr { $channel_bottom - $regfile_gap - (2 - $level) * $regfile_height }] $orientation down]
     }
     $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr { $column ? "R0" : "MY" }] -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     incr index
   }
 
@@ -183,25 +292,52 @@ foreach inst $regfiles {
   $blockage setMaxDensity 50
 }
 
-# The stream slices can be fenced into the mouths, at the pins that they serve
+# The port stages can be fenced into the mouths, at the pins they serve. The gates between
+# a mouth's pins and its registers join the fence too, because left free they spread towards
+# the spine and the pins' paths took a long wire before their register.
 set mouths {}
 if { "west" in $slice_fences } {
-  lappend mouths west 0 $west {u_pts_slice.* u_qry_slice.*}
+  lappend mouths west 0 $west {u_pts_port.* u_qry_port.*} {pts_* qry_*}
 }
 if { "east" in $slice_fences } {
-  lappend mouths east [expr { $die_width - $east }] $die_width {u_res_slice.*}
+  # The result select and its pointer copies stay by the entries in the spine, so that one
+  # bus of 258 wires runs along the channel and not both entries
+  lappend mouths east [expr { $die_width - $east }] $die_width {u_res_port.*} {res_tready res_tvalid}
 }
-foreach { side x0 x1 patterns } $mouths {
+foreach { side x0 x1 patterns port_names } $mouths {
   set region [odb::dbRegion_create $block ${side}_mouth]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($channel_bottom * $dbu) }] \
     [expr { round($x1 * $dbu) }] [expr { round($channel_top * $dbu) }]
   set group [odb::dbGroup_create $region ${side}_mouth]
+  set members 0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } { $group addInst $inst }
+      if { [string match $pattern [$inst getName]] && ![string match u_res_port.select* [$inst getName]] } {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
+  set ports {}
+  foreach name $port_names {
+    foreach bterm [$block getBTerms] {
+      if { [string match $name [$bterm getName]] && [$bterm getIoType] in {INPUT OUTPUT} } { lappend ports $bterm }
+    }
+  }
+  set registers {}
+  foreach inst [$group getInsts] {
+    if { [[$inst getMaster] isSequential] } { lappend registers $inst }
+  }
+  set gates 0
+  foreach inst [concat [port_cone $ports] [register_cone $registers]] {
+    if { [$inst getGroup] eq "NULL" } {
+      $group addInst $inst
+      incr gates
+    }
+  }
+  puts "floorplan: $side mouth fence holds $members port-stage cells and $gates gates at its pins"
 }
 
 # Ports: streams in at the west mouth, results out at the east mouth, the rest at the
@@ -212,7 +348,24 @@ set north_ports [delete_from_list [get_ports *] [concat $west_ports $east_ports]
 set_io_pin_constraint -pin_names $west_ports -region left:$channel_bottom-$channel_top
 set_io_pin_constraint -pin_names $east_ports -region right:$channel_bottom-$channel_top
 set_io_pin_constraint -pin_names $north_ports -region top:$partition_width-[expr { $partition_width + $spine }]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+# The power grid lays one M6 pair along the middle of the channel, to tie its short M5 straps
+# together, and the stream pins keep clear of it
+set strap_middle [expr { ($channel_bottom + $channel_top) / 2 }]
+set strap_band [list [expr { $strap_middle - 0.8 }] [expr { $strap_middle + 0.8 }]]
+# North pins keep clear of the M5 straps, whose vias to the top row's rail reach M3 at the
+# die's edge: pins beside them left 3 shorts to VDD (run T14)
+set strap_excludes {}
+set m5_offset [core_m5_offset $die_width]
+set first [expr { int(floor(($partition_width - $m5_offset) / $core_m5_pitch)) }]
+set last [expr { int(ceil(($partition_width + $spine - $m5_offset) / $core_m5_pitch)) }]
+for { set k $first } { $k <= $last } { incr k } {
+  # pdngen's offset is the VSS strap's centre line; VDD lies one width and spacing east
+  set x0 [expr { $m5_offset + $k * $core_m5_pitch - $core_m5_width / 2 - 0.25 }]
+  set x1 [expr { $m5_offset + $k * $core_m5_pitch + 1.5 * $core_m5_width + $core_m5_spacing + 0.25 }]
+  lappend strap_excludes -exclude top:[format %.3f $x0]-[format %.3f $x1]
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks \
+  -exclude left:[join $strap_band -] -exclude right:[join $strap_band -] {*}$strap_excludes
 
 # Utilization as the plan defines it: cells and taps over the logic regions less the macros
 set spine_area [expr { $spine * $die_height }]

@@ -39,3 +39,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform gives the supply layers above M7 no resistance, which stops drop analysis
 foreach { layer resistance } $supply_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 set_dont_use $::env(DONT_USE)
+# A level may free delay cells for hold repair
+if { [info exists hold_cells] } { unset_dont_use $hold_cells }

@@ -23,7 +23,10 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen
+# Options of the grid builder from the hooks, if any
+set pdngen_options {}
+if { [file exists $::env(FLOW_HOOKS)/pdngen_options.tcl] } { source $::env(FLOW_HOOKS)/pdngen_options.tcl }
+pdngen {*}$pdngen_options
 
 # Every M6 strap becomes part of its supply pin, so that the top can drop vias on it
 set block [ord::get_db_block]

@@ -6,6 +6,9 @@ set_routing_layers -signal [join $signal_layers -]
 # Clock wires will run on M5 and above, not at the platform's average
 set_wire_rc -clock -layer M5
 
+# A buffer at every switching port, so that the port's wire and load end at one known cell
+buffer_ports
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -67,6 +67,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Middle of a chain's scan-in and scan-out pins
+proc chain_pins { index } {
+  global scan_in_port scan_out_port
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name [list "$scan_in_port\[$index\]" "$scan_out_port\[$index\]"] {
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" } { continue }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+  }
+  if { [llength $xs] == 0 } { error "scan: no pins for chain $index" }
+  list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+    [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+}
+if { ![info exists scan_chain_loop] } { set scan_chain_loop 0 }
+
 # Bands across the port edge; lanes within a band run along the port edge's normal
 if { $scan_port_edge eq "east" } {
   set across 2
@@ -87,19 +109,49 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
   set low [lindex $band 0 $across]
   set high [lindex $band end $across]
   set lanes [expr { max(2, 2 * int(($high - $low) / (2.0 * $scan_lane_width * $dbu))) }]
+  # A serpentine visits the lanes in order. A loop goes out on the even lanes and back on the
+  # odd ones, and is then cut beside the chain's pins, so that both ends lie there even where
+  # the band reaches far from the pins.
+  if { $scan_chain_loop } {
+    set visits {}
+    for { set lane 0 } { $lane < $lanes } { incr lane 2 } { lappend visits $lane }
+    for { set lane [expr { $lanes - 1 }] } { $lane > 0 } { incr lane -2 } { lappend visits $lane }
+  } else {
+    set visits {}
+    for { set lane 0 } { $lane < $lanes } { incr lane } { lappend visits $lane }
+  }
+  lassign [chain_pins [expr { $scan_first_chain + $chain }]] pin_x pin_y
   set ordered {}
   foreach group [lsort -integer -unique [lmap flop $band { lindex $flop 3 }]] {
-    for { set lane 0 } { $lane < $lanes } { incr lane } {
+    set walk {}
+    set step 0
+    foreach lane $visits {
       set members {}
       foreach flop $band {
         if { [lindex $flop 3] != $group } { continue }
         set index [expr { min($lanes - 1, int(($lanes * ([lindex $flop $across] - $low)) / max(1, $high - $low + 1))) }]
         if { $index == $lane } { lappend members $flop }
       }
-      # Even lanes run away from the port edge, odd lanes back towards it
-      set direction [expr { $lane % 2 ? "-increasing" : "-decreasing" }]
-      lappend ordered {*}[lsort -integer $direction -index $along $members]
+      # Lanes are walked away from the port edge and back towards it in turn
+      set direction [expr { $step % 2 ? "-increasing" : "-decreasing" }]
+      lappend walk {*}[lsort -integer $direction -index $along $members]
+      incr step
     }
+    if { $scan_chain_loop && [llength $walk] > 1 } {
+      set cut 0
+      set best 1e30
+      set position 0
+      foreach flop $walk {
+        set distance [expr { abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y) }]
+        if { $distance < $best } {
+          set best $distance
+          set cut $position
+        }
+        incr position
+      }
+      set walk [concat [lrange $walk $cut end] [lrange $walk 0 [expr { $cut - 1 }]]]
+    }
+    lappend ordered {*}$walk
   }
   lappend chains $ordered
 }
@@ -143,7 +195,11 @@ foreach chain $chains {
     set end_cell [new_cell $lockup_master scan_lockup_${port_index}_end $last]
     [$end_cell findITerm CLK] connect [[$last findITerm CLK] getNet]
     [$end_cell findITerm D] connect $tail
-    [$end_cell findITerm Q] connect $output
+    set latch_q [odb::dbNet_create $block scan_lockup_${port_index}_end_q]
+    [$end_cell findITerm Q] connect $latch_q
+    set port_buffer [new_cell $buffer_master scan_out_buffer_$port_index $last]
+    [$port_buffer findITerm A] connect $latch_q
+    [$port_buffer findITerm Y] connect $output
     incr lockups
   } else {
     set end_cell [new_cell $buffer_master scan_out_buffer_$port_index $last]
@@ -153,8 +209,14 @@ foreach chain $chains {
   puts $report "chain $port_index length [llength $chain] first [[lindex $chain 0 0] getName] last [$last getName]"
   incr chain_index
 }
-# Repair would resize the lockup latches and port buffers; they stay as made
-foreach inst $scan_cells { $inst setDoNotTouch 1 }
+# Repair would resize the lockup latches; they stay as made. The port buffers are left to
+# repair, which sizes them and buffers a long wire to the pin: held as made, one drove
+# 438 ps of slew into its pin on run T14. Cells made here join the supplies only through the
+# global connections.
+foreach inst $scan_cells {
+  if { [string match scan_lockup_* [$inst getName]] } { $inst setDoNotTouch 1 }
+}
+global_connect
 
 set lengths [lmap chain $chains { llength $chain }]
 set longest [tcl::mathfunc::max {*}$lengths]

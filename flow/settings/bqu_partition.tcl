@@ -14,7 +14,9 @@ set tap_distance 25
 set min_east_strip 8.0
 # M1 holds the cells' pins, so signals route from M2 up
 set signal_layers {M2 M6}
-set pin_layers_horizontal {M4 M6}
+# Ports on M4 alone: the M6 straps reach the east edge, and pins between them left 72
+# shorts and spacing faults that the router could not clear
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 
 # Scan: stage flops of synchronizers stay plain
@@ -36,3 +38,27 @@ set supply_layer_rc {}
 # Placement
 set place_density 0.72
 set setup_margin 0
+
+# Clock tree: estimated on M5 and routed from M4 up, SLVT buffers for a short insertion
+set clock_layer M5
+set clock_layers {M4 M6}
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set sram_clock_terms {fakeram_256x64 clk}
+set sram_clock_cell BUFx4_ASAP7_75t_SL
+set hold_margin 5
+# Endpoints left under this hold slack after the routed repair get a buffer each in the ECO
+# stage (ps); sign-off's extraction read hold 5.5 ps worse than the flow's on run P5
+set hold_patch_slack 6
+set hold_patch_cell BUFx2_ASAP7_75t_R
+# Setup slack that an endpoint must have to take the buffer: a patched port input of P6 took
+# 79 ps with the slew of its weak driver and missed setup by 38 ps
+set hold_patch_setup_room 100
+
+# Routing
+set route_adjustments {}
+
+# Fill
+# Fillers of each threshold voltage, so that every gap matches the implant beside it
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -11,15 +11,28 @@ set regfile_master fakeregfile_128x64
 set regfile_halo 1.0
 set hold_strip 2.0
 set regfile_gap 12.0
+# A corridor between each partition's port edge and the table macros, so that the partition
+# pins behind a macro reach M5 and go over it: abutting with a 1 um halo, the first route
+# left about 9,000 faults there
+set regfile_corridor 4.32
 set tap_distance 25
-# Fenced into the channel's mouths, the slices crowd the channel: the west ones missed by
-# 200 ps with repeaters, and the east one alone took global routing to 700% at its mouth,
-# because its three 258-bit registers do not fit a 10 um strip. Sides listed here are fenced.
-set slice_fences {}
+# Fenced into the channel's mouths, the whole slices crowded the channel: the west ones
+# missed by 200 ps with repeaters, and the east one alone took global routing to 700% at its
+# mouth, because its three 258-bit registers do not fit a 10 um strip. The mouths now hold
+# only the port stages, whose registers take the pins' inputs and drive the handshakes, with
+# the gates between them and the pins. Sides listed here are fenced.
+set slice_fences {west east}
+# A mouth holds at least a few tap spans, so that a small port stage still finds free rows.
+# Its own cells fill it to 25% at most, because the hold buffers of its inputs land there
+# too: at 40% the west mouth held 308 hold buffers beside its 233 cells and asked global
+# routing for 144% of its tracks.
+set mouth_min_width 4.32
+set mouth_utilization 0.25
 # M1 holds the cells' pins, so signals route from M2 up
 set signal_layers {M2 M7}
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5}
+# North pins on M3, which carries no straps: on M5 two of them met the M5 straps
+set pin_layers_vertical {M3}
 
 # Scan: synchronizer stages and the test clock's registers stay plain
 set scan_exclude {*stage1_q* *stage2_q*}
@@ -27,6 +40,9 @@ set scan_exclude_clocks {tck}
 set scan_domain_clocks {clk_core clk_ring}
 set scan_port_edge north
 set scan_lane_width 5.0
+# Each chain is a loop cut beside its pins: a serpentine across the east band ended chain 31
+# at the east mouth, 250 um from its pin, and missed the scan-out budget by 149 ps (run T14)
+set scan_chain_loop 1
 set scan_chain_count 8
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -34,8 +50,31 @@ set scan_enable_port scan_en
 set scan_first_chain 24
 set scan_end_lockup 0
 
-# Power grid: bumps on a 50 um pitch, VDD and VSS in alternate columns
+# Power grid: bumps on a 50 um pitch, VDD and VSS in alternate columns. The array is centred
+# on the die, so that each net's outer column lies as far from its edge on both sides.
 set bump_pitch 50.0
+set bump_offset_x 16.0
+set bump_offset_y 32.0
+# Pads are taken as 20 um square: the drop analysis feeds each bump at points under its pad
+set bump_pad 20.0
+# M9 bands: 15 straps of 2 um on a 3 um step, 44 um of each 50 um column
+set m9_band_straps 15
+set m9_band_width 2.0
+set m9_band_step 3.0
+# M5 straps of the logic: pitch, width and spacing of each VSS and VDD pair. North pins keep
+# clear of them, whose vias reach M3 at the top row's rail. Straps of 0.216 um, whose via
+# stacks take more M4 tracks, left over 200 router faults at the channel's west mouth.
+set core_m5_pitch 5.4
+set core_m5_width 0.12
+set core_m5_spacing 0.072
+# The pairs are centred on the die with at least 1 um to each edge: on a die of 432.432 um the
+# old offset of 0.3 um put a VSS strap on the east edge, whose vias met the result pins there.
+proc core_m5_offset { die_width } {
+  global core_m5_pitch core_m5_width core_m5_spacing
+  set pair [expr { 2 * $core_m5_width + $core_m5_spacing }]
+  set count [expr { int(floor(($die_width - 2.0 - $pair) / $core_m5_pitch)) + 1 }]
+  expr { ($die_width - ($count - 1) * $core_m5_pitch - $pair) / 2 }
+}
 
 # Supply layers above the platform's resistance table
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
@@ -43,3 +82,30 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.70
 set setup_margin 0
+
+# Clock tree: estimated on M5 and routed from M4 up, SLVT buffers for a short insertion
+set clock_layer M5
+set clock_layers {M4 M7}
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set sram_clock_terms {fakeregfile_128x64 {rclk wclk}}
+set sram_clock_cell BUFx4_ASAP7_75t_SL
+set hold_margin 5
+# Endpoints left under this hold slack after the routed repair get a buffer each in the ECO
+# stage (ps); sign-off's extraction read hold 5.5 ps worse than the flow's on run P5
+set hold_patch_slack 6
+set hold_patch_cell BUFx2_ASAP7_75t_R
+# Setup slack that an endpoint must have to take the buffer: a patched port input of P6 took
+# 79 ps with the slew of its weak driver and missed setup by 38 ps
+set hold_patch_setup_room 100
+# Delay cells for hold repair: with buffers alone, about 400 hold buffers on the stream inputs
+# crowded the west mouth, where the router left 5 of its faults (run T14)
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustments {}
+
+# Fill
+# Fillers of each threshold voltage, so that every gap matches the implant beside it
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

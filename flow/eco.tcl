@@ -1,0 +1,89 @@
+# Repair on the routed database with extracted parasitics, then route what changed
+set input_db 6_2_route.odb
+source $::env(FLOW_DIR)/load.tcl
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set stage $::env(STAGE)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Options of the extraction from the hooks, if any
+set extract_options {}
+if { [file exists $::env(FLOW_HOOKS)/extract_options.tcl] } { source $::env(FLOW_HOOKS)/extract_options.tcl }
+
+# Timing reads the extraction only through SPEF
+proc extract_and_read { name } {
+  global rules level_dir extract_options
+  extract_parasitics -ext_model_file $rules {*}$extract_options
+  write_spef $level_dir/$name.spef
+  read_spef $level_dir/$name.spef
+}
+
+extract_and_read 6_2_route
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [expr { 1e12 * $setup_before }] [expr { 1e12 * $hold_before }]]
+
+if { $setup_before < 0 || $hold_before < 0 } {
+  source $::env(FLOW_HOOKS)/routed_repair.tcl
+  extract_and_read 6_3_eco
+}
+
+# Hold that the repair leaves: its rounds stop where the cells that make room for hold buffers
+# would cost setup elsewhere. A buffer goes before each endpoint pin whose hold slack is under
+# the patch threshold, which covers sign-off's extraction reading hold a few ps worse than the
+# flow's. Only the new buffers move; their nets are routed again.
+# Endpoints whose setup slack could not carry a buffer keep their hold slack, and are counted.
+proc hold_misses { threshold setup_room } {
+  set pins {}
+  set tight 0
+  foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin slack_max] < $setup_room } {
+      incr tight
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  puts "eco: $tight endpoints under the hold threshold have under $setup_room ps of setup slack and get no buffer"
+  lsort -unique $pins
+}
+set misses [hold_misses $hold_patch_slack $hold_patch_setup_room]
+puts [format "eco: %d endpoints with hold slack under %.1f ps get a buffer" [llength $misses] $hold_patch_slack]
+if { [llength $misses] > 0 } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach pin $misses {
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_patch_cell \
+      -buffer_name hold_patch_$index -net_name hold_patch_net_$index]
+    set buffer [$block findInst [get_full_name $buffer]]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } { lappend touched [$iterm getNet] }
+    }
+    incr index
+  }
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } { $inst setPlacementStatus PLACED }
+  }
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter 24 -verbose 1
+  extract_and_read 6_3_eco
+  puts [format "eco: %d hold buffers patched in, setup %.1f ps, hold %.1f ps" $index \
+    [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+}
+
+write_db $level_dir/6_3_eco.odb
+source $::env(FLOW_DIR)/report.tcl
