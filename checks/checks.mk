@@ -24,8 +24,9 @@ targets-top: $(BUILD)/bqu_top/4_place.odb targets-partition
 	@grep -h -e '^pass' -e '^FAIL' -e '^targets' $(TARGETS_DIR)/bqu_top_floorplan.log $(TARGETS_DIR)/bqu_top_placed.log
 
 # The check must fail on a placed top with a partition turned the wrong way and a result pin
-# moved to the west edge, and on a partition with one SRAM turned away from its partner
-targets-selftest: targets-top
+# moved to the west edge, and on a partition with one SRAM turned away from its partner.
+# It needs the placed databases and the partition's figures, not a passing targets-top.
+targets-selftest: $(BUILD)/bqu_top/4_place.odb targets-partition
 	@mkdir -p $(TARGETS_DIR)
 	sed -e 's/^\(    - u_part1 bqu_partition + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
 	  -e '/^    - res_tdata\[0\] /,/PLACED/s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 42 \1 )/' \
@@ -50,3 +51,76 @@ early-partition: $(BUILD)/bqu_partition/4_place.odb
 early-top: $(BUILD)/bqu_top/4_place.odb
 	signoff run signoff/bqu_top.toml --early $(BUILD)/bqu_top/1_synth.v -D partition_views=$(BUILD)/bqu_top/no_views \
 	  --out $(BUILD)/ci/early_bqu_top
+
+# Routed design: constraints of every mode, macros, supplies, unrouted nets, router DRC and
+# slack. Each mode is read in a session of its own; the first also judges the layout.
+ROUTED_CHECK := $(abspath checks/routed_checks.tcl)
+bqu_partition_MODES := func shift capture mbist
+bqu_top_MODES := func shift capture mbist tap
+bqu_top_ROUTED_VIEWS := BLOCK_LEF=$(abspath $(PARTITION_VIEWS))/bqu_partition.lef \
+  BLOCK_LIB=$(abspath $(PARTITION_VIEWS))/bqu_partition_slow.lib
+
+# $(1) level, $(2) DEF, $(3) modes, $(4) log; names that match nothing are read from the log,
+# because the constraints' own budget procedures capture output
+define run_routed
+	status=0; first=0; : > $(4); \
+	for mode in $(3); do \
+	  LEVEL=$(1) REPORTS=$(abspath $(BUILD)/$(1)/reports) DEF=$(2) \
+	  SDC_MODE=$$mode SDC_ONLY=$$first $($(1)_ROUTED_VIEWS) \
+	  $(OPENROAD) -no_init -exit $(ROUTED_CHECK) >> $(4) 2>&1 || status=1; first=1; \
+	done; \
+	grep -h -e '^pass' -e '^FAIL' $(4); \
+	unmatched=$$(grep -c -e 'STA-036[0-9].* not found' -e 'no valid objects' $(4)); \
+	if [ "$$unmatched" -gt 0 ]; then status=1; echo "FAIL sdc_names                  $$unmatched constraint names match nothing" | tee -a $(4); \
+	  grep -e 'STA-036[0-9].* not found' $(4) | head -5; else echo "pass sdc_names                  0 constraint names match nothing" | tee -a $(4); fi; \
+	echo "routed $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+endef
+
+.PHONY: routed-partition routed-top routed-selftest
+routed-partition: $(BUILD)/bqu_partition/6_final.def
+	@mkdir -p $(TARGETS_DIR)
+	@$(call run_routed,bqu_partition,$(abspath $<),$(bqu_partition_MODES),$(TARGETS_DIR)/bqu_partition_routed.log)
+
+routed-top: $(BUILD)/bqu_top/6_final.def
+	@mkdir -p $(TARGETS_DIR)
+	@$(call run_routed,bqu_top,$(abspath $<),$(bqu_top_MODES),$(TARGETS_DIR)/bqu_top_routed.log)
+
+# The check must fail on a partition with one net's wiring taken out, a macro unplaced, a
+# constraint naming a pin that does not exist and a mode with a clock and no port delays
+SELFTEST_DIR = $(TARGETS_DIR)/routed_selftest
+routed-selftest: $(BUILD)/bqu_partition/6_final.def
+	@mkdir -p $(SELFTEST_DIR)/constraints/bqu_partition
+	cp constraints/bqu_partition/*.sdc $(SELFTEST_DIR)/constraints/bqu_partition/
+	echo 'set_false_path -to [get_pins no_such_instance/D]' >> $(SELFTEST_DIR)/constraints/bqu_partition/func.sdc
+	echo 'source [file dirname [info script]]/core_clock.sdc' > $(SELFTEST_DIR)/constraints/bqu_partition/bare.sdc
+	$(PYTHON_EXE) checks/doctor_def.py $< $(SELFTEST_DIR)/bad.def
+	-@cd $(SELFTEST_DIR) && $(call run_routed,bqu_partition,bad.def,func bare,selftest.log)
+	@for item in macros routing unconstrained_bare sdc_names; do \
+	  grep -q "^FAIL $$item" $(SELFTEST_DIR)/selftest.log || \
+	  { echo "routed-selftest FAIL: $$item not caught"; exit 1; }; done
+	@echo "routed-selftest PASS (the doctored partition fails on each fault)"
+
+# Flat timing across the hierarchy: the top and its four partitions with their own parasitics
+STA ?= sta
+FLAT_DIR = $(BUILD)/flat
+flat_env = TOP_NETLIST=$(BUILD)/bqu_top/6_final.v PARTITION_NETLIST=$(BUILD)/bqu_partition/6_final.v \
+  TOP_SPEF=$(BUILD)/bqu_top/6_final.spef PARTITION_SPEF=$(BUILD)/bqu_partition/6_final.spef \
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib"
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
+	@mkdir -p $(FLAT_DIR)
+	@$(flat_env) SDC=constraints/bqu_top/func.sdc REPORT=$(FLAT_DIR)/flat.txt \
+	  $(STA) -no_init -exit checks/flat_timing.tcl > $(FLAT_DIR)/flat.log 2>&1; status=$$?; \
+	  grep -h -e '^pass' -e '^FAIL' -e '^flat' -e rror $(FLAT_DIR)/flat.log; exit $$status
+
+# The check must fail when the constraints take 400 ps more of setup uncertainty
+flat-timing-selftest: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
+	@mkdir -p $(FLAT_DIR)/selftest
+	cp constraints/bqu_top/*.sdc $(FLAT_DIR)/selftest/
+	echo 'set_clock_uncertainty -setup 420 [get_clocks clk_core]' >> $(FLAT_DIR)/selftest/func.sdc
+	@$(flat_env) SDC=$(FLAT_DIR)/selftest/func.sdc REPORT=$(FLAT_DIR)/selftest/flat.txt \
+	  $(STA) -no_init -exit checks/flat_timing.tcl > $(FLAT_DIR)/selftest/flat.log 2>&1; status=$$?; \
+	  grep -h -e '^pass' -e '^FAIL' -e '^flat' $(FLAT_DIR)/selftest/flat.log; \
+	  [ $$status -ne 0 ] && grep -q '^FAIL flat_setup' $(FLAT_DIR)/selftest/flat.log && echo "flat-timing-selftest PASS (the tightened constraints fail)"

@@ -193,8 +193,11 @@ if { $level eq "bqu_partition" } {
   set off_edge {}
   foreach macro $macros {
     set box [$macro getBBox]
-    set north [expr { [$box yMax] == $die_y1 }]
-    set south [expr { [$box yMin] == $die_y0 }]
+    # Within one M4 track pitch of the edge: the floorplan moves each macro that far at most
+    # so that its pins sit on M4 tracks
+    set track [expr { round(0.048 * $dbu) }]
+    set north [expr { $die_y1 - [$box yMax] >= 0 && $die_y1 - [$box yMax] < $track }]
+    set south [expr { [$box yMin] - $die_y0 >= 0 && [$box yMin] - $die_y0 < $track }]
     if { !$north && !$south } { lappend off_edge [$macro getName] }
     set side [pin_side_x $macro]
     set partner 0
@@ -208,7 +211,7 @@ if { $level eq "bqu_partition" } {
     if { !$partner } { lappend unpaired [$macro getName] }
   }
   item macro_count [expr { [llength $macros] == 16 }] "[llength $macros] SRAM macros (16 expected)"
-  item macro_edges [expr { [llength $off_edge] == 0 }] "[llength $off_edge] macros not flush with the north or south edge"
+  item macro_edges [expr { [llength $off_edge] == 0 }] "[llength $off_edge] macros not within a track of the north or south edge"
   item macro_pairs [expr { [llength $unpaired] == 0 }] \
     "[llength $unpaired] macros without a mirrored partner facing them across a channel of $max_plain_channel um or less"
 } else {
@@ -268,7 +271,7 @@ proc leads_to_chain { net depth } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
-    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } { continue }
+    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } { continue }
     if { [leads_to_chain [[$inst findITerm Y] getNet] [expr { $depth - 1 }]] } { return 1 }
   }
   return 0
@@ -280,7 +283,7 @@ proc next_stage { net } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
-    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } { continue }
+    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } { continue }
     if { [leads_to_chain [[$inst findITerm Y] getNet] 16] } { return [list $inst buffer Y] }
   }
   return {}

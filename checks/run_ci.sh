@@ -40,10 +40,10 @@ for level in bqu_partition bqu_top; do
   step "function_${level}" signoff run "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/ci/function_${level}"
 done
 
-# Flow at full size, as far as it goes, then the early constraint check on what it placed
-for level in partition top; do
-  step "flow_${level}" make "place-${level}"
-done
+# Flow at full size to GDS, then the early constraint check on what it placed
+step flow_partition make gds-partition views-partition
+step flow_top make gds-top
+step bump_sources make bump-sources-check
 for level in partition top; do
   step "early_${level}" make "early-${level}"
 done
@@ -53,6 +53,18 @@ for level in partition top; do
   step "targets_${level}" make "targets-${level}"
 done
 step targets_selftest make targets-selftest
+
+# Routed design: constraints, macros, supplies, routing, router DRC and slack
+for level in partition top; do
+  step "routed_${level}" make "routed-${level}"
+done
+step routed_selftest make routed-selftest
+
+# Gate-level scan, MBIST and X checks, and flat timing across the hierarchy
+step gatesim make gatesim
+step gatesim_selftest make gatesim-selftest
+step flat_timing make flat-timing
+step flat_timing_selftest make flat-timing-selftest
 
 # Equivalence of the last netlist with the RTL
 for level in partition top; do
