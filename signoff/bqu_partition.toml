@@ -117,3 +117,9 @@ reason = "DLLx1 lockup latches at the end of every chain, so that the next segme
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no logic of its own that test mode changes; the top's root mux and reset bypass act for it"
+
+# Coverage
+[[coverage.exclude]]
+module = "bqu_partition"
+text = ["k_q > 6'd32"]
+reason = "cfg_k is 1 to 32 at the partition's port, and the top's frame configuration already takes values above 32 as 32, so no input reaches the branch"

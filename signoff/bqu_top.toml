@@ -1,4 +1,4 @@
-include = "signoff/bqu_top.limits.toml"
+include = ["signoff/bqu_top.limits.toml", "signoff/bqu_top_bumps.toml"]
 design = "designs/bqu_top.json"
 patience = 3
 
@@ -102,6 +102,12 @@ from = ["u_mbist.pass*"]
 reason = "MBIST pass bits, steady from before done rises until the next run; the TAP copies them when the synchronized done rises"
 
 [[crossing]]
+scheme = "static"
+from = ["u_ring.*"]
+to = ["scan_out*"]
+reason = "a top chain may end on a clk_ring register (chain 26 in run T14, chain 24 in run T15); scan_out carries scan data only in shift mode, where scan_clk clocks both domains, and the tester reads no scan output in the functional modes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func", "mbist", "tap"]
@@ -117,3 +123,14 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous reset of the TAP, released with tms high, which keeps the controller in Test-Logic-Reset whatever the release time"
+
+# Coverage
+[[coverage.exclude]]
+module = "bqu_partition"
+text = ["k_q > 6'd32"]
+reason = "the frame configuration takes K values above 32 as 32 before the partitions' cfg_k ports, so no input reaches the branch"
+
+[[coverage.exclude]]
+module = "bqu_binning"
+text = ["default: begin"]
+reason = "the phase register is reset to the clear phase and every transition names one of the ten phases, so the six unused codes are never entered"
