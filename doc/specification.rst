@@ -75,9 +75,19 @@ Units
    * - Unit
      - Instance
      - Function
+   * - ``bqu_port_stage``
+     - ``u_pts_port``, ``u_qry_port``
+     - Register stages at the west pins. Each registers the beat, drives its port's ready from one
+       register and closes the port after a beat that may end a pass or the query phase.
    * - ``bqu_stream_slice``
      - ``u_pts_slice``, ``u_qry_slice``, ``u_res_slice``
-     - Full skid buffers at the channel mouths, so every stream ready and valid leaves from a register
+     - Full skid buffers, so every stream ready and valid leaves from a register. The west slices sit in
+       the spine behind the port stages. The result slice, also in the spine, holds the two result
+       entries and a two-beat skid ahead of them.
+   * - ``bqu_res_port``
+     - ``u_res_port``
+     - Register stage at the east pins. Holds the read pointer, the count of full entries and
+       ``res_tvalid``, the only registers that ``res_tready`` reaches, and selects the entry to send.
    * - ``bqu_binning``
      - ``u_binning``
      - Cell index, histogram read-modify-write with forwarding, prefix sum, scatter, write broadcast, table
@@ -274,8 +284,8 @@ at 34 cycles or less.
 
    * - Stage
      - Cycles
-   * - West slice and transfer to the spine
-     - 2
+   * - West port stage, slice and transfer to the spine
+     - 3
    * - Centroid cell
      - 1
    * - Table reads (3 issue cycles, macro, register)
@@ -304,14 +314,14 @@ at 34 cycles or less.
      - 1
    * - Merge
      - 2
-   * - East slice
+   * - Result entry
      - 1
    * - Fixed part
-     - 31
+     - 32
    * - Walk
      - W
 
-The worst case is ``31 + floor(N/8) + 8 = 39 + floor(N/8)``, a margin of 3 cycles against the bound. A
+The worst case is ``32 + floor(N/8) + 8 = 40 + floor(N/8)``, a margin of 2 cycles against the bound. A
 query with no candidates takes the fixed part alone. Every register stage added later must be entered in
 this table and keep the fixed part at 34 or less.
 
@@ -332,6 +342,78 @@ partitions finish a query every 4.5 cycles. The dispatcher must deliver a query 
 keep them busy, and its table reads take at most 3 of those 4 cycles. The result port carries one beat a cycle, so lists of 31 or 32 indices (three beats) limit the
 unit to a query every 3 cycles whatever the walk. Points are taken one a cycle in both passes, and each
 partition's store takes one scatter write a cycle.
+
+Each west port stage drives its ready from a register at the pins, and the beat reaches the spine slice
+a cycle after its handshake. The stage lets a beat in only while the slice's three registers can hold it
+together with the beat in the stage and the one being taken. The point stage counts the binning's drain,
+which it can because the binning's ready is a register, and so keeps one beat a cycle. The query stage
+counts no drain and takes at most three beats in four, more than the dispatcher's one centroid in three
+cycles. The point stage closes the port for three cycles after a beat with ``pts_tlast`` or the other
+pass bit, because the binning judges the beat two cycles later and its open level follows a cycle after
+that. Pass-2 leftovers drained while the unit waits for a frame close the port in this way, so they are
+taken one every four cycles. The query stage shuts its port at the edge that takes the frame's last
+centroid or end marker, until the query phase is over. The port inputs arrive late in the cycle, so the
+candidates for the next ready, hold and shut values (no beat, a beat that keeps the port open, a beat
+that closes it) are made from registers alone. The port's valid, last and user bits then only select
+among them, after the frame compare at the query stage.
+
+Result port
+~~~~~~~~~~~
+
+Result beats leave from two entries in the spine, read in turn by the result port stage at the east
+pins. The stage holds the read pointer, the count of full entries (0 to 2) and the valid flag, and
+``res_tready`` reaches only these, each through a single select. The output is a two-way select of the
+entries, placed in the stage. Its selects are copies of the pointer, one pair for every 32 bits, so no
+deep buffer tree stands between the pointer and the pins. Both entries run along the east half of the
+channel, 516 wires in place of 258.
+
+The result slice writes the merge's beat into the free entry at the edge after it arrives, so the beat
+leaves a cycle after the merge sent it. The slice knows an entry is free only from the stage's count,
+which is a cycle old when it reaches the spine, and it never sees ``res_tready``. The stage makes the same
+write decision from the count and the slice's beat-waiting signal, so both sides agree on the count
+without a round trip. A beat that finds both entries full waits in the skid (head, then tail) and goes
+to an entry before any newer beat.
+
+.. list-table:: Result port registers
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Next value
+   * - ``pointer_q``
+     - ``u_res_port``
+     - Toggles on each beat taken
+   * - ``count_q``
+     - ``u_res_port``
+     - Count plus the entry written, less the beat taken
+   * - ``valid_q``
+     - ``u_res_port``
+     - Next count not zero. ``res_tvalid`` is this flag while the port gate is open.
+   * - ``select1_q``, ``select0_q``
+     - ``u_res_port``
+     - The next pointer and its complement, one copy of each for every 32 bits
+   * - ``closed_q``
+     - ``u_res_port``
+     - Port gate, set from the synchronized reset so that ``res_tvalid`` drops at the edge the logic
+       enters reset
+   * - ``entry0_q``, ``entry1_q``
+     - ``u_res_slice``
+     - Head of the skid, else the merge's beat, written only into a free entry
+   * - ``head_data_q``, ``tail_data_q``
+     - ``u_res_slice``
+     - Skid
+   * - ``ready_q``
+     - ``u_res_slice``
+     - Ready to the merge, high while the beats counted below come to three or less
+
+The merge sends a beat the cycle after it sees the slice's ready, and the slice learns of a read a cycle
+late. The ready must therefore allow for four beats: the full entries as counted, the skid, the beat
+arriving and the one that the current ready may still let in. It stays high while these add up to three
+or less, so the entries and the skid never overflow. With ``res_tready`` high the count stays at 1 (the
+entry being read), one beat arrives and one more is let in, which keeps the ready high and the port at
+one beat a cycle. If ``res_tready`` falls in that state, the two entries fill, the next two beats wait in
+the skid, and the ready stays low until a read is counted. Four 258-bit beats are stored in all, one more
+than in a slice whose output register sees ``res_tready`` directly.
 
 The bench's workload run gives ``FIGURE cycles_per_query`` over the steady query phase, with partitions
 busy and ``res_tready`` high, against ``FIGURE ideal_cycles_per_query``, the mean W of its queries divided
@@ -373,12 +455,12 @@ holds all the top logic, and each partition's port edge faces the spine. Partiti
 
 The horizontal channel between the two partition rows is plain and 10 um wide. It carries the point and
 query streams from the west edge to the spine and the results from the spine to the east edge, with the
-stream slices at its two mouths. The spine holds, north to south, the clock roots, the TAP and the ring
-node, then dispatch and binning around the eight two-port macros, and the result merge at the channel
-crossing. The macros stand in two 2x2 groups, each 16.7 um wide and 67.2 um tall, one on each side of the
-crossing, in two columns with their pins facing the logic. A single 2x4 stack would be 134.4 um tall and
-does not fit the 126 um north of the channel. The write broadcast leaves the middle of the spine at equal
-length to the four partitions.
+west port stages and the result port stage at its two mouths. The spine holds, north to south, the clock
+roots, the TAP and the ring node, then dispatch and binning around the eight two-port macros, and the
+result merge at the channel crossing. The macros stand in two 2x2 groups, each 16.7 um wide and 67.2 um
+tall, one on each side of the crossing, in two columns with their pins facing the logic. A single 2x4
+stack would be 134.4 um tall and does not fit the 126 um north of the channel. The write broadcast leaves
+the middle of the spine at equal length to the four partitions.
 
 .. list-table:: Top pin edges
    :header-rows: 1
@@ -410,9 +492,9 @@ with M7 crossing the partitions north to south. M8 and M9 carry the supply from 
 pitch, with VDD and VSS alternating.
 
 Utilization is the scan-inserted netlist's standard-cell area, taps included, over the core area less the
-macro outlines. For the top, the denominator is the top's logic regions, which are the spine and the slice
-areas at the channel mouths. Halos and pin channels stay in the denominator, so the real placement density
-is higher (see Sizes and margins).
+macro outlines. For the top, the denominator is the top's logic regions, which are the spine and the
+fenced areas at the channel mouths. Halos and pin channels stay in the denominator, so the real placement
+density is higher (see Sizes and margins).
 
 Clocks and resets
 -----------------
@@ -589,6 +671,20 @@ yet.
 The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
 and VSS, and each partition under about 10.
 
+The bump array as laid out (run T15): 9 columns by 5 rows on the 50 um pitch, centred on the 432 x 264 um
+die (columns from x = 16 um, rows from y = 32 um), VDD in the even columns and VSS in the odd ones, 25 VDD
+and 20 VSS bumps. Each pad is taken as 20 um square; the drop analysis feeds each bump at points on the M9
+straps of its net under its pad. M9 lies in bands of 2 um straps under the bump columns, each band of its
+column's net and about 44 um wide, so that M8 carries the current sideways only between bands. M8 has 2 um
+straps on a 6 um pitch, the densest that its width and long-wire spacing allow. M5 to M7 stay as in run
+T14: wider M5 and M6 straps left router faults at the channel's mouths and around the table macros, and
+M7 straps on a 2.7 um pitch over the partitions took the M7 tracks there, so that global routing led the
+top's wires round and setup missed by 343 ps. The drop estimates that chose this grid are in the run
+records (supply-grid estimates): on T14's placement the grid reads 2.6% to 2.9% at the logic, 1.9% to
+3.0% at the partitions and 8.0% to 8.1% at the table macros. The table macros' Liberty views give 8.3 mW each, against the 2.0 mW that this
+section charges, and the sign-off analysis takes the Liberty figure. The outer columns leave a strip
+along each edge that one net feeds from one side only.
+
 Sizes and margins
 -----------------
 
@@ -640,8 +736,8 @@ real density of each level next to the utilization.
      - Margin
    * - First-beat latency, fixed part
      - at most 34 cycles
-     - 31 cycles
-     - 3 cycles
+     - 32 cycles
+     - 2 cycles
    * - Dispatcher, cycles a query
      - at most 4
      - 3 (table reads)

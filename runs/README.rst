@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with the flow SDC's 5% derate and 20 ps setup uncertainty, before the
-clock tree, so clocks are ideal and hold is only indicative. Overflow is the trial global
-route that the placement stage runs after saving its database. No run has been routed yet,
-so there is no DRC count.
+(SS, 0.63 V, 100 C) and hold at the fast corner, with the flow SDC's 5% derate and 20 ps setup
+uncertainty. Up to T11 the rows stop at placement, where clocks are ideal and hold is only
+indicative, and overflow is the trial global route that the placement stage runs after saving
+its database. Later rows give the stage reached, the slack of the last timed stage and the
+router's fault count.
 
 .. list-table::
    :header-rows: 1
@@ -161,5 +162,118 @@ so there is no DRC count.
      - 10,322
      - ``t8_top_ports.rst``
 
-P3 and T10 are the latest runs of the flow as committed. Synthesis counts of both levels and of the partition at four lanes are in
-``synthesis_counts.rst``.
+   * - T11
+     - ``bqu_top``
+     - placement
+     - -17.3 (``clk_core``); +11.0 on P4's routed views
+     - not recorded
+     - not recorded
+     - 2.2% of die over 100%
+     - n/a
+     - not recorded
+     - ``t11_top_routed.rst``
+   * - P4
+     - ``bqu_partition``
+     - GDS, whole sign-off
+     - +12.6
+     - 0
+     - +0.7
+     - 0 tracks, 3.3% of die over 100%
+     - 0
+     - 8,541
+     - ``p4_partition_routed.rst``
+   * - P5
+     - ``bqu_partition``
+     - GDS, whole sign-off
+     - +4.0 (sign-off +13.3)
+     - 0
+     - +5.1 (sign-off -0.43)
+     - 0 tracks, 3.3% of die over 100%
+     - 0
+     - 8,344
+     - ``p4_partition_routed.rst``
+   * - T12
+     - ``bqu_top``
+     - detailed route
+     - -97.0 at global route
+     - -7,638
+     - +5.0
+     - 42 gcell edges
+     - 12,754
+     - not recorded
+     - ``t11_top_routed.rst``
+   * - T13
+     - ``bqu_top``
+     - detailed route
+     - +12.1 after the tree
+     - 0
+     - +5.3
+     - 64 gcell edges
+     - 13
+     - not recorded
+     - ``t11_top_routed.rst``
+
+   * - T14
+     - ``bqu_top``
+     - GDS, whole sign-off
+     - +1.0 (flat -11.6)
+     - 0
+     - +5.3 (flat -46.7)
+     - 2.0% of die over 100%
+     - 13
+     - 11,843
+     - ``t11_top_routed.rst``
+   * - P6
+     - ``bqu_partition``
+     - GDS, whole sign-off
+     - +2.5 (sign-off +2.4)
+     - 0
+     - +2.4 (sign-off +3.2)
+     - not recorded
+     - 0
+     - 8,716
+     - ``p6_t15_second_pass.rst``
+   * - P7
+     - ``bqu_partition``
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +14.8 (sign-off +21.1)
+     - 0
+     - +2.2 (sign-off +5.1)
+     - not recorded
+     - 0
+     - 8,791
+     - ``p6_t15_second_pass.rst``
+   * - T15
+     - ``bqu_top``
+     - GDS, sign-off without the DRC deck
+     - +0.2
+     - 0
+     - +4.2
+     - not recorded
+     - 5
+     - 11,746
+     - ``p6_t15_second_pass.rst``
+
+P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
+the top built on its views. Slack
+figures of P4 and later stages come from the flow's own extraction after routing; the
+sign-off command's own figures are in ``runs/signoff.csv`` and the run records.
+
+Short hashes in the run records name the commit that a run was made on. The work of the first
+and second full passes was gathered into the history as the commits from ``a6ae5e6`` onwards,
+with all its RTL in ``d763725``. The hashes ``4fe3569``, ``6ba8e9a``, ``7b3a705``, ``96d2580``,
+``abec3b3``, ``c304a90``, ``ce35b9d``, ``d9d4faa``, ``e2db86a`` and ``f7bef8c`` in F1, F2 and R1
+name intermediate states of that work that are not in the history; the records describe what
+each state held where it matters.
+
+Synthesis counts of both levels and of the partition at four lanes are in
+``synthesis_counts.rst``. Function runs are in ``f1_function.rst`` and ``f2_coverage.rst``,
+the gate-level checks in ``g1_gate_checks.rst`` and the figure checks in
+``r1_figure_checks.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d763725``, the last RTL change of the first full pass (runs P5
+and T14). Every later RTL change needs a reason from a report, a review or a failing test,
+written in its commit and in its run record.

@@ -65,10 +65,94 @@ With the sphere-boundary and past-row frames added to the edges run (``2ea697b``
      - 17 caught, 3 survived
      - 808 s
 
-The survivors still want better tests: the rotator's ``in_valid`` stuck at 1 and a point-store
-bank's ``lane_used`` stuck at 1 (both only add reads that no output uses, but the proof did not
-finish), a reset value of the partition's MBIST pass bits that shows only for a few cycles
-while ``done`` is low, a query queue's ``received`` count (throughput only), a table macro's
-BIST clear, the MBIST engine's drain flag and a wrapper's reset, a clock gate's scan enable
-(scan mode, which no run enters), and the ring node's commit stuck at 1, which a shadow write
-of ``ORIGIN_Y`` without commit would catch.
+Run F2 follows up the survivors. The ring node's commit stuck at 1 is caught by the ring run
+since ``abec3b3``, and the west port stage's drain count, which survived on ``e2db86a``, by the
+workload run since ``96d2580``. These survive the runs on ``96d2580``, with the reasons given in
+F2:
+
+- The partition's query queue lowers its ready one query early, which the flow control
+  allows and the workload's figures do not show.
+- A table macro's BIST clear stuck at 1, the wrapper reset of one partition macro, another
+  macro's BIST read held off and the MBIST engine's drain flag in ``u_part1`` all hide a
+  miscompare in a macro that carries no planted fault. Planting the fault in every macro
+  catches them.
+- A clock gate's scan enable inverted on the result data adds loads that are never read.
+- In the partition, the rotator's ``in_valid`` and a bank's ``lane_used`` stuck at 1 only add
+  lane valids and reads that reach no output. A reset value of the MBIST pass bits shows only
+  for two cycles while ``done`` is low.
+
+Random start states
+-------------------
+
+The sign-off gate-level runs start the netlists, and the RTL around them, from three random states
+and from all ones. On ``d9d4faa`` every run from the second random state except resets_together,
+which turns the design's assertions off until its resets end, stopped at the first core clock edge,
+with the synthesized and with the final netlist:
+
+.. code-block:: text
+
+   [10000] %Error: bqu_stream_slice.sv:269: Assertion failed in bqu_tb.dut.u_pts_slice.g_skid.g_staged.a_room: staged beat arrived with every slice register full
+
+In that start state the TAP holds test mode, so the core clock comes from ``scan_clk`` and stands
+still until the first ``tck`` edge resets the TAP at 10 ns. The first core edge then finds both
+synchronizer flops and ``func_reset`` at a random 0 while ``rst_core_n`` is low, and the slice
+registers full. The assertions were off only while the reset was unknown or high, so they judged a
+state that no reset had reached. With RTL partitions in place of the netlists, the third random state
+stops the same way on ``a_credit_range`` in a partition's walker.
+
+Each module with such assertions now keeps a flag, ``reset_seen``, set at the first clock edge that
+sees its reset at 1, and its assertions are disabled until then (``d763725``). The disable reads the
+flag through ``$sampled``. A first version without it still failed in the four-state simulator where
+a partition's reset register read a random 1 for a single edge, because a disable condition sees the
+values after that edge while the property sees those before it. ``a_select`` and ``a_select_reset``
+hold from any state and are unchanged. Synthesis drops every flag as unread, and both netlists are
+the same as before, with 17,203 registers at the top and 12,591 in the partition.
+
+The twelve testbench runs on the RTL alone, with the two-state simulator built for random initial
+values as in the sign-off gate-level runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start state
+     - ``d9d4faa``
+     - ``d763725``
+   * - All ones
+     - 12 pass
+     - 12 pass
+   * - Random 1
+     - 12 pass
+     - 12 pass
+   * - Random 2
+     - 1 pass, 11 stop on ``a_room``
+     - 12 pass
+   * - Random 3
+     - 1 pass, 11 stop on ``a_credit_range``
+     - 12 pass
+
+In the four-state simulator the edges run from random images 1 to 3 of ``bqu_top`` failed on
+``d9d4faa`` (``a_credit_range``, ``a_phases_exclusive`` and others at the first edges) and passes
+from images 1 to 6 on ``d763725``. The normal runs pass 12 of 12 in both simulators. Three broken
+copies showed that the gated assertions still fire, from a zero start and from random start 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Assertion
+     - Time in workload
+   * - Point and query port stages ignore the beat they hold when counting room
+     - ``u_qry_slice`` ``a_room``
+     - 6,505 ns
+   * - Result port valid flag set only with both entries full
+     - ``u_res_port`` ``a_count``
+     - 6,374 ns
+   * - Walker keeps one credit too many per query
+     - ``u_part2.u_walker`` ``a_credit_range``
+     - 6,392 ns
+
+The sign-off gate-level group itself was not run again. A random 1 on a reset register at the first
+edges still counts as a reset. Everything on that register is reset together, but a neighbour on
+another reset register (the top and the partitions) can hold random state for a few edges more,
+until the pin's reset has passed the synchronizer and the pipeline flops. No assertion fired that way
+in the runs above.
