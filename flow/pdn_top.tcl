@@ -72,9 +72,30 @@ add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -of
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 
+# No M5 strap pair at a fenced mouth's inner edge, where the port stages' wires leave the
+# mouth along the channel: the pair 1.6 um inside the west mouth's edge took M2 to M4 tracks
+# there with its via stacks, and the router's last 5 shorts lay between it and the edge
+# (run T15). An M5 obstruction keeps the grid builder off the strip while it runs; the rails
+# there are fed by the next pairs, 5.4 um away on either side.
+set strap_obstructions {}
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach region [[ord::get_db_block] getRegions] {
+  if { ![string match *_mouth [$region getName]] } { continue }
+  foreach box [$region getBoundaries] {
+    set die [[ord::get_db_block] getDieArea]
+    set edge [expr { [$box xMin] == [$die xMin] ? [$box xMax] : [$box xMin] }]
+    set clearance [expr { round($mouth_strap_clearance * $dbu) }]
+    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m5 \
+      [expr { $edge - $clearance }] [$box yMin] [expr { $edge + $clearance }] [$box yMax]]
+    puts [format "pdn: no M5 straps within %.2f um of the %s edge at x %.3f um" $mouth_strap_clearance \
+      [$region getName] [expr { $edge / double($dbu) }]]
+  }
+}
+
 # The grid builder runs without the hooks' options here: the short straps that feed rail ends
 # would take M5 tracks beside the table macros, which the partitions' wires use
 pdngen
+foreach obstruction $strap_obstructions { odb::dbObstruction_destroy $obstruction }
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -24,6 +24,23 @@ source $constraints_dir/tap_ports.sdc
 # the tester's budget here, a chain's input into a partition missed by 41 ps and a chain's
 # output by 149 ps in functional mode (run T14).
 source $constraints_dir/idle_scan_ports.sdc
+# scan_en into the ring registers is timed against clk_ring's own arrival. Timed from clk_core
+# across the ring's crossing bound, which leaves out the clock latency, the clk_core reference
+# pin's 464 ps counted against the 666.7 ps bound, and the scan enable tree into u_ring missed
+# by 43 ps at global routing (run T16). scan_en does not change outside test mode.
+set_input_delay {*}[at_mean_arrival clk_ring] -max 66.7 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+
+# Ring inputs under the tester: in shift and capture scan_clk clocks the ring registers behind
+# them, and the tester may change them at scan_clk's mean arrival, so hold from them is timed
+# against scan_clk as well as against clk_ring. Left out here, they missed hold by 67 ps in
+# shift and capture at sign-off (run T15), because the ring registers take scan_clk later than
+# its mean arrival over the whole top. The stream inputs are left to their functional budget:
+# with the same line for them, hold repair put delay cells on the stream inputs, one of them
+# as a port's own buffer driving a long wire, and setup from pts_tdata[59] missed by 386 ps at
+# global routing, where sign-off had found their shift and capture hold met without it (T15).
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports ring_in_*]
 
 # Resets: one core period to their synchronizers, as in functional use. In shift and capture
 # the synchronizers are bypassed and the tester drives the pins in step with scan_clk, and

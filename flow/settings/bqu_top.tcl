@@ -76,12 +76,18 @@ proc core_m5_offset { die_width } {
   expr { ($die_width - ($count - 1) * $core_m5_pitch - $pair) / 2 }
 }
 
+# Half-width of the strip at each mouth's inner edge that takes no M5 straps (um); with the
+# M5 pitch of 5.4 um it clears one pair
+set mouth_strap_clearance 1.8
+
 # Supply layers above the platform's resistance table
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Placement
 set place_density 0.70
-set setup_margin 0
+# Sign-off's extraction read a port input 3.3 ps worse than the flow's (pts_tdata[32], +0.2 ps
+# in the flow and -3.1 ps at sign-off, run T15)
+set setup_margin 5
 
 # Clock tree: estimated on M5 and routed from M4 up, SLVT buffers for a short insertion
 set clock_layer M5
