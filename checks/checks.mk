@@ -100,27 +100,36 @@ routed-selftest: $(BUILD)/bqu_partition/6_final.def
 	  { echo "routed-selftest FAIL: $$item not caught"; exit 1; }; done
 	@echo "routed-selftest PASS (the doctored partition fails on each fault)"
 
-# Flat timing across the hierarchy: the top and its four partitions with their own parasitics
-STA ?= sta
+# Flat timing across the hierarchy: the top and its four partitions with their own parasitics,
+# one corner a session, in the layout tool
 FLAT_DIR = $(BUILD)/flat
 flat_env = TOP_NETLIST=$(BUILD)/bqu_top/6_final.v PARTITION_NETLIST=$(BUILD)/bqu_partition/6_final.v \
   TOP_SPEF=$(BUILD)/bqu_top/6_final.spef PARTITION_SPEF=$(BUILD)/bqu_partition/6_final.spef \
-  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib"
+
+# $(1) SDC, $(2) output folder; prints both corners' lines and fails if either fails
+define run_flat
+	status=0; for corner in slow fast; do \
+	  $(flat_env) CORNER=$$corner LIBS="$$([ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" \
+	  SDC=$(1) REPORT=$(2)/flat_$$corner.txt \
+	  $(LAYOUT_TOOL) -threads 4 -no_splash -exit checks/flat_timing.tcl > $(2)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -h -e '^pass' -e '^FAIL' -e '^flat' -e rror $(2)/flat_$$corner.log; \
+	  grep -q "^flat $$corner " $(2)/flat_$$corner.log || { echo "FAIL flat_$$corner   no verdict"; status=1; }; \
+	done; echo "flat $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+endef
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
 	@mkdir -p $(FLAT_DIR)
-	@$(flat_env) SDC=constraints/bqu_top/func.sdc REPORT=$(FLAT_DIR)/flat.txt \
-	  $(STA) -no_init -exit checks/flat_timing.tcl > $(FLAT_DIR)/flat.log 2>&1; status=$$?; \
-	  grep -h -e '^pass' -e '^FAIL' -e '^flat' -e rror $(FLAT_DIR)/flat.log; exit $$status
+	@$(call run_flat,constraints/bqu_top/func.sdc,$(FLAT_DIR))
 
-# The check must fail when the constraints take 400 ps more of setup uncertainty
+# The check must fail at both corners when the constraints take 420 ps more of setup and of
+# hold uncertainty
 flat-timing-selftest: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
 	@mkdir -p $(FLAT_DIR)/selftest
 	cp constraints/bqu_top/*.sdc $(FLAT_DIR)/selftest/
 	echo 'set_clock_uncertainty -setup 420 [get_clocks clk_core]' >> $(FLAT_DIR)/selftest/func.sdc
-	@$(flat_env) SDC=$(FLAT_DIR)/selftest/func.sdc REPORT=$(FLAT_DIR)/selftest/flat.txt \
-	  $(STA) -no_init -exit checks/flat_timing.tcl > $(FLAT_DIR)/selftest/flat.log 2>&1; status=$$?; \
-	  grep -h -e '^pass' -e '^FAIL' -e '^flat' $(FLAT_DIR)/selftest/flat.log; \
-	  [ $$status -ne 0 ] && grep -q '^FAIL flat_setup' $(FLAT_DIR)/selftest/flat.log && echo "flat-timing-selftest PASS (the tightened constraints fail)"
+	echo 'set_clock_uncertainty -hold 420 [get_clocks clk_core]' >> $(FLAT_DIR)/selftest/func.sdc
+	-@$(call run_flat,$(FLAT_DIR)/selftest/func.sdc,$(FLAT_DIR)/selftest)
+	@grep -q '^FAIL flat_setup' $(FLAT_DIR)/selftest/flat_slow.log && grep -q '^FAIL flat_hold' $(FLAT_DIR)/selftest/flat_fast.log \
+	  && echo "flat-timing-selftest PASS (the tightened constraints fail at both corners)"
