@@ -253,9 +253,29 @@ router's fault count.
      - 5
      - 11,746
      - ``p6_t15_second_pass.rst``
+   * - T16
+     - ``bqu_top``
+     - detailed routing, stopped in the ECO stage
+     - -160.9 at global routing
+     - not recorded
+     - +5.6 at global routing
+     - not recorded
+     - 13
+     - not recorded
+     - ``t16_t17_third_pass.rst``
+   * - T17
+     - ``bqu_top``
+     - GDS, whole sign-off: all but ir met
+     - +0.1 (sign-off +10.8)
+     - 0
+     - +2.7 (sign-off +3.3)
+     - not recorded
+     - 0
+     - 11,696
+     - ``t16_t17_third_pass.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
-the top built on its views. Slack
+the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. Slack
 figures of P4 and later stages come from the flow's own extraction after routing; the
 sign-off command's own figures are in ``runs/signoff.csv`` and the run records.
 

@@ -17,3 +17,23 @@ bqu_partition,setup_slack_ns,0.021093
 bqu_partition,synth_cells,43152
 bqu_partition,timed_endpoints,119602
 bqu_partition,wire_length_um,427639
+bqu_top,bench_cycles_per_point,1
+bqu_top,bench_cycles_per_query,4.7299
+bqu_top,bench_ideal_cycles_per_query,4.5686
+bqu_top,bench_latency_over_bound,0
+bqu_top,bench_query_end_ns,7984.97
+bqu_top,bench_query_start_ns,6573.72
+bqu_top,cell_area_um2,11696.6
+bqu_top,core_area_um2,114071
+bqu_top,die_area_um2,114071
+bqu_top,excepted_endpoints,2864
+bqu_top,exceptions,21
+bqu_top,hold_slack_ns,0.003251
+bqu_top,max_delays_ns,0.6667
+bqu_top,period_ns,0.6667
+bqu_top,power_mw,129.545
+bqu_top,setup_slack_ns,0.010833
+bqu_top,synth_cells,57318
+bqu_top,throughput_ratio,1.03531
+bqu_top,timed_endpoints,204990
+bqu_top,wire_length_um,778306
