@@ -31,7 +31,7 @@ bqu_top,exceptions,21
 bqu_top,hold_slack_ns,0.003251
 bqu_top,max_delays_ns,0.6667
 bqu_top,period_ns,0.6667
-bqu_top,power_mw,129.545
+bqu_top,power_mw,714.815
 bqu_top,setup_slack_ns,0.010833
 bqu_top,synth_cells,57318
 bqu_top,throughput_ratio,1.03531

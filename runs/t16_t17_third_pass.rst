@@ -94,9 +94,19 @@ top then passed levels. ir is still open. The whole run read:
    fail drop/VDD: 4.0147 % (at most 1.6), 28.1 mV at u_binning.g_table[1].u_ram.u_macro (240.764, 165.648)
    fail drop/VSS: 4.6641 % (at most 1.6), 32.6 mV at u_binning.g_table[7].u_ram.u_macro (240.764, 97.824)
 
-Run alone (``--only levels,ir``) the same check read 4.85% and 5.53% at the same macros, the
-figures of T15's run without the DRC deck; the whole run's figures are the ones in the pending
-list. The drop is still worst at the east column of table macros, where the router could not take
+Run alone (``--only levels,ir``) and in a second whole run on the same layout from the final
+commit (``-j 6 --record``, 65 minutes), the same check read 4.85% and 5.53% at the same macros,
+the figures of T15's run; the cause of the first run's lower figures was not found, and the
+pending list gives both. That second run ends in SIGNOFF OPEN, 28 checks passed and ir open:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1392 s
+   PASS  drc          3 of 3 items passed, 3906 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN bqu_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop is still worst at the east column of table macros, where the router could not take
 denser straps (``runs/ir/README.rst``). The analysis takes the table macros' power from their
 Liberty view, 8.3 mW each, where the requirements give 2.0 mW as the estimate for a two-port
 macro; the configuration can add power to a macro but not lower it.
@@ -104,6 +114,7 @@ macro; the configuration can add power to a macro but not lower it.
 The equivalence proof of the top was run again on T17's final netlist with the three resets
 held low for four ticks and registers that no reset sets left free after it. eqcheck still found
 no relation between the registers and ended undecided after 813 s, so that setting was not kept.
+Without a reset, as CI runs it, the proof on T17's netlist stopped undecided after 769 s.
 
 Own checks on T17
 -----------------
