@@ -8,9 +8,7 @@ set block [ord::get_db_block]
 
 # SRAM clock pins off the tree while it is built. Left on it, the tree gives them a macro
 # branch that clocks them well ahead of the registers around them, which costs hold buffers.
-# Where a clock gate drives the pin alone, the gate's clock input is held off instead.
 set sram_clock_pins {}
-set sram_clock_gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![dict exists $sram_clock_terms $master] } { continue }
@@ -18,24 +16,11 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $term]
     set net [$iterm getNet]
     if { $net eq "NULL" } { continue }
-    set gate ""
-    foreach driver [$net getITerms] {
-      if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
-        set gate [$driver getInst]
-      }
-    }
-    if { $gate ne "" && [llength [$net getITerms]] == 2 } {
-      set gate_clock [$gate findITerm CLK]
-      lappend sram_clock_pins [list $gate_clock [[$gate_clock getNet] getName] $iterm]
-      $gate_clock disconnect
-      incr sram_clock_gates
-    } else {
-      lappend sram_clock_pins [list $iterm [$net getName] $iterm]
-      $iterm disconnect
-    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
   }
 }
-puts "clock: [llength $sram_clock_pins] SRAM clock pins held off the tree, $sram_clock_gates of them behind a clock gate"
+puts "clock: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells
 
@@ -70,8 +55,8 @@ proc clock_leaves { net_name } {
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_cell]
 set count 0
 foreach pin $sram_clock_pins {
-  lassign $pin iterm net_name sram_pin
-  set pin_box [$sram_pin getBBox]
+  lassign $pin iterm net_name
+  set pin_box [$iterm getBBox]
   set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set feed ""
@@ -91,15 +76,6 @@ foreach pin $sram_clock_pins {
   }
   if { $feed eq "" } { set feed [$block findNet $net_name] }
 
-  # A clock gate takes the buffer's place beside the pin
-  if { $iterm ne $sram_pin } {
-    set gate [$iterm getInst]
-    $iterm connect $feed
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    continue
-  }
-
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$count]
   set sram_net [odb::dbNet_create $block clknet_sram_$count]
   $sram_net setSigType CLOCK
@@ -110,7 +86,7 @@ foreach pin $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   incr count
 }
-puts "clock: $count SRAM clock pins on buffers of their own, $sram_clock_gates on their clock gates"
+puts "clock: $count SRAM clock pins on buffers of their own"
 global_connect
 detailed_placement
 

@@ -39,8 +39,6 @@ module bqu_sram_128x64_2p (
   logic [6:0]  macro_waddr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_wmask;
-  logic        read_clk;
-  logic        write_clk;
 
   // BIST request register
   always_ff @(posedge clk) begin
@@ -71,32 +69,16 @@ module bqu_sram_128x64_2p (
   assign macro_wdata = test_active ? {64{test_wbit}} : wdata;
   assign macro_wmask = test_active ? {64{1'b1}} : wmask;
 
-  // Macro clocks run only in cycles that read or write, since the clock pins draw most of the
-  // macro's power. Scan enable is tied low because the tables hold no scan data.
-  bqu_clock_gate u_read_gate (
-    .clk      (clk),
-    .enable   (macro_ren),
-    .scan_en  (1'b0),
-    .gated_clk(read_clk)
-  );
-
-  bqu_clock_gate u_write_gate (
-    .clk      (clk),
-    .enable   (macro_wen),
-    .scan_en  (1'b0),
-    .gated_clk(write_clk)
-  );
-
   fakeregfile_128x64 u_macro (
     .rdata_out(rdata),
     .raddr_in (macro_raddr),
     .ren_in   (macro_ren),
-    .rclk     (read_clk),
+    .rclk     (clk),
     .waddr_in (macro_waddr),
     .wdata_in (macro_wdata),
     .wmask_in (macro_wmask),
     .wen_in   (macro_wen),
-    .wclk     (write_clk)
+    .wclk     (clk)
   );
 
   // Read compare, one cycle after the read, then a sticky flag

@@ -35,7 +35,6 @@ module bqu_sram_256x64 (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
-  logic        macro_clk;
 
   // BIST request register
   always_ff @(posedge clk) begin
@@ -64,21 +63,12 @@ module bqu_sram_256x64 (
   assign macro_addr  = test_active ? test_addr : addr;
   assign macro_wdata = test_active ? {64{test_wbit}} : wdata;
 
-  // The macro is clocked only in cycles that access it, since its clock pin draws most of its
-  // power. Scan enable is tied low because the macro holds no scan data.
-  bqu_clock_gate u_access_gate (
-    .clk      (clk),
-    .enable   (macro_ce),
-    .scan_en  (1'b0),
-    .gated_clk(macro_clk)
-  );
-
   fakeram_256x64 u_macro (
     .rd_out (rdata),
     .addr_in(macro_addr),
     .we_in  (macro_we),
     .wd_in  (macro_wdata),
-    .clk    (macro_clk),
+    .clk    (clk),
     .ce_in  (macro_ce)
   );
 
