@@ -16,22 +16,45 @@ module fakeram_256x64 (
   logic [63:0] read_word;
   string       target;
   string       path;
+  real         swap_ns;
 
-  // Planted fault: +bqu_fault=<text> marks every instance whose path contains <text>
+  // Planted fault: +bqu_fault=TEXT marks every instance whose path contains TEXT, and several
+  // texts may be given, separated by colons. +bqu_fault_swap_ns=T moves the fault at T ns to every
+  // instance that was not marked, so that two MBIST runs fault each macro once.
+  function automatic bit path_holds(input string text);
+    if (text.len() == 0 || text.len() > path.len())
+      return 1'b0;
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit marked(input string texts);
+    int first;
+    first = 0;
+    for (int i = 0; i <= texts.len(); i++)
+      if (i == texts.len() || texts[i] == ":") begin
+        if (i > first && path_holds(texts.substr(first, i - 1)))
+          return 1'b1;
+        first = i + 1;
+      end
+    return 1'b0;
+  endfunction
+
   initial begin
     fault = 1'b0;
     path  = $sformatf("%m");
-    if ($value$plusargs("bqu_fault=%s", target)) begin
-      if (target.len() > 0 && target.len() <= path.len()) begin
-        for (int i = 0; i + target.len() <= path.len(); i++) begin
-          if (path.substr(i, i + target.len() - 1) == target) begin
-            fault = 1'b1;
-          end
-        end
-      end
-      if (fault) begin
-        $display("fakeram_256x64: stuck-at-0 fault on word %0d bit %0d in %s", FAULT_WORD, FAULT_BIT, path);
-      end
+    if ($value$plusargs("bqu_fault=%s", target))
+      fault = marked(target);
+    if (fault)
+      $display("fakeram_256x64: stuck-at-0 fault on word %0d bit %0d in %s", FAULT_WORD, FAULT_BIT, path);
+    if ($value$plusargs("bqu_fault_swap_ns=%f", swap_ns)) begin
+      #(swap_ns);
+      fault = !fault;
+      if (fault)
+        $display("fakeram_256x64: stuck-at-0 fault on word %0d bit %0d in %s from %0.1f ns", FAULT_WORD, FAULT_BIT,
+                 path, $realtime);
     end
   end
 
