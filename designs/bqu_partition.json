@@ -68,7 +68,7 @@
       "+test=errors +seed=5",
       "+test=ring +seed=6",
       "+test=mbist_pass",
-      "+test=mbist_fault +bqu_fault=u_part2",
+      "+test=mbist_fault +bqu_fault=u_part2:g_half[1]:g_table[1]:g_table[4]:g_table[6] +bqu_fault_swap_ns=7000",
       "+test=tap +seed=7"
     ],
     "timescale": "1ns/1ps",
