@@ -273,6 +273,16 @@ router's fault count.
      - 0
      - 11,696
      - ``t16_t17_third_pass.rst``
+   * - F3
+     - both levels
+     - RTL: bench and mutants, coverage at the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f3_mutants.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
 the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. Slack
@@ -287,7 +297,8 @@ name intermediate states of that work that are not in the history; the records d
 each state held where it matters.
 
 Synthesis counts of both levels and of the partition at four lanes are in
-``synthesis_counts.rst``. Function runs are in ``f1_function.rst`` and ``f2_coverage.rst``,
+``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
+``f3_mutants.rst``,
 the gate-level checks in ``g1_gate_checks.rst`` and the figure checks in
 ``r1_figure_checks.rst``.
 

@@ -140,6 +140,8 @@ Survivors
      - Shows at the top only for about two cycles after a core reset, while ``done`` is low, and the
        TAP copies the pass bits only when the synchronized ``done`` rises.
 
+Run F3 catches the four MBIST survivors and gives the reasons why the other five still survive.
+
 The four MBIST survivors are caught when every macro carries the fault, and the table
 wrapper's miscompare would then be reached too (no coverage run was made with it). We ran the top's mutant bench of ``96d2580`` by hand with ``+test=mbist_fault
 +bqu_fault=u_macro``, which marks all 72 macros. Mutants 17, 28, 94 and 95 then fail with pass
