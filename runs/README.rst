@@ -273,6 +273,46 @@ router's fault count.
      - 0
      - 11,696
      - ``t16_t17_third_pass.rst``
+   * - T18
+     - ``bqu_top``
+     - GDS, power and drop only: table macros gated
+     - -8.5
+     - -28.6
+     - +2.4
+     - not recorded
+     - not recorded
+     - 11,757
+     - ``t18_p8_macro_clock_gates.rst``
+   * - P8
+     - ``bqu_partition``
+     - GDS, whole sign-off: SIGNOFF FAIL (slack, electrical)
+     - +0.7 (sign-off -14.7)
+     - 0
+     - +4.8 (sign-off +4.0)
+     - not recorded
+     - 0
+     - 8,961
+     - ``t18_p8_macro_clock_gates.rst``
+   * - T19a
+     - ``bqu_top``
+     - global routing, stopped in the ECO stage
+     - -197.1 at global routing
+     - -3,953.3
+     - -127.1 at global routing
+     - not recorded
+     - not recorded
+     - 11,808
+     - ``t18_p8_macro_clock_gates.rst``
+   * - T19b
+     - ``bqu_top``
+     - GDS, M7 straps on 5.4 um
+     - -58.8
+     - -385.0
+     - -94.2
+     - not recorded
+     - 30
+     - 11,982
+     - ``t18_p8_macro_clock_gates.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
@@ -285,7 +325,8 @@ router's fault count.
      - ``f3_mutants.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
-the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. Slack
+the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. T18, P8
+and T19 tried clock gates on the SRAM macros and were not kept. Slack
 figures of P4 and later stages come from the flow's own extraction after routing; the
 sign-off command's own figures are in ``runs/signoff.csv`` and the run records.
 

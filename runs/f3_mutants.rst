@@ -6,7 +6,7 @@ because the mbist_fault run faulted ``u_part2`` alone. Faulting all 72 macros in
 catches them, but then every pass bit reads 0 and a bit that copies its neighbour goes unseen.
 We now give the macro models a second fault set that is armed while the run goes on. The models
 take several fault texts separated by colons, and ``+bqu_fault_swap_ns=T`` inverts every model's
-fault flag at ``T`` ns (``0746bbf``). The mbist_fault run is now
+fault flag at ``T`` ns (``b63358d``). The mbist_fault run is now
 
 .. code-block:: text
 
@@ -14,22 +14,22 @@ fault flag at ``T`` ns (``0746bbf``). The mbist_fault run is now
 
 Its first session faults 43 macros: all of ``u_part2``, every half-1 macro of the other
 partitions and table macros 1, 4 and 6. It ends at about 5,250 ns. The bench then waits for the
-swap, and every later session faults the other 29 macros (``f7b5d49``). Each session's status is
+swap, and every later session faults the other 29 macros (``ec13c03``). Each session's status is
 compared bit by bit with the set that the bench works out from the same plusargs, so each of the
 72 pass bits is read once low and once high, and in partitions 0, 1 and 3 every bit differs
 from its neighbours in both sessions. Every wrapper's compare now meets a miscompare, which also
 reaches the table wrapper's ``mismatch`` branch that F2 left uncovered. The bench fails if the
 first session runs past the swap time. The run takes 6.8 s of the twelve runs' 21.7 s in
-Verilator at one thread (``make bench-verilator`` on ``f7b5d49``), against 6.3 s and 23.4 s
+Verilator at one thread (``make bench-verilator`` on ``ec13c03``), against 6.3 s and 23.4 s
 before, under the bench's limit of 40 s. The machine was shared with other runs, and on
-``9a4ab44`` the same target gave 7.4 s of 24.7 s.
+``5837560`` the same target gave 7.4 s of 24.7 s.
 
 Mutant runs
 -----------
 
 Both levels ran ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`` on
-``f7b5d49``, one level at a time, the top with ``-j 2`` and the partition with ``-j 3``. The top
-ran again with ``-j 3`` on ``9a4ab44``, which only moves one bench check (below), and the
+``ec13c03``, one level at a time, the top with ``-j 2`` and the partition with ``-j 3``. The top
+ran again with ``-j 3`` on ``5837560``, which only moves one bench check (below), and the
 partition ran ``--only lock,design,bench`` there. The runs before the change were made on an
 export of ``644d81e`` with ``--only bench,mutants -j 2``.
 The RTL is the same in both, so both draw the same mutants. Each partition run also had one
@@ -50,12 +50,12 @@ partition's survivors hides a miscompare, so its figures do not move.
      - 18 caught, 2 survived
      - 1,120 s
    * - ``bqu_top``
-     - ``f7b5d49``
+     - ``ec13c03``
      - 28 caught, 2 survived
      - 20 caught
      - 952 s
    * - ``bqu_top``
-     - ``9a4ab44``
+     - ``5837560``
      - 28 caught, 2 survived
      - 20 caught
      - 634 s
@@ -65,12 +65,12 @@ partition's survivors hides a miscompare, so its figures do not move.
      - 19 caught, 1 survived
      - 412 s
    * - ``bqu_partition``
-     - ``f7b5d49``
+     - ``ec13c03``
      - 28 caught, 2 survived
      - 19 caught, 1 survived
      - 331 s
 
-The top's verdict lines on ``9a4ab44`` were::
+The top's verdict lines on ``5837560`` were::
 
     PASS  bench        18 of 18 items passed, 98 s
     PASS  mutants      2 of 2 items passed, 634 s
@@ -91,9 +91,9 @@ and the wrapper reset fails the session after the swap::
 
     BENCH FAIL: MBIST status with the fault moved to every other macro: done 1 pass 52aaaaffffabaaaaaa, expected done 1 pass 52aaaaffffaaaaaaaa
 
-On ``f7b5d49`` the check that the first session ends before the swap stood after that
+On ``ec13c03`` the check that the first session ends before the swap stood after that
 session's status compare, which a swap at 5,000 ns failed first with an inverted expectation, so
-the check itself could never fire. It now stands ahead of the compare (``9a4ab44``) and fails
+the check itself could never fire. It now stands ahead of the compare (``5837560``) and fails
 with its own message with the swap at 5,000 ns::
 
     BENCH FAIL: the first MBIST run and its status read ended after the fault moved [mbist_fault, cycle 7881, 5249.000 ns]
@@ -145,24 +145,24 @@ both levels meet their bars with them.
 Coverage
 --------
 
-The top's coverage check still passes on ``f7b5d49`` (``signoff run signoff/bqu_top.toml --only
+The top's coverage check still passes on ``ec13c03`` (``signoff run signoff/bqu_top.toml --only
 coverage -j 3``, 63 s). Lines and branches are both at 100% (1,366 of 1,366 and 578 of 578), with
 the two exclusions of F2 matching as before. The table wrapper's miscompare, open in F2, is now
 reached::
 
     PASS  coverage     5 of 5 items passed, 63 s
 
-The partition's coverage was not run again, and neither was coverage on ``9a4ab44``.
+The partition's coverage was not run again, and neither was coverage on ``5837560``.
 
 Not checked
 -----------
 
-The partition's mutant check was not run on ``9a4ab44``. That commit moves a check that fires
+The partition's mutant check was not run on ``5837560``. That commit moves a check that fires
 only when the first session ends after 7,000 ns. The four partition mutants that the mbist_fault
-run catches on ``f7b5d49`` (14, 15, 19 and 100, in the wrappers' compare and requests) change pass
+run catches on ``ec13c03`` (14, 15, 19 and 100, in the wrappers' compare and requests) change pass
 bits and not the engines' timing, so we expect them to fail the same status compares there.
 The gate-level check (``gatesim``) was not run, since this build holds no netlists. The models'
 fault swap is a delay from the start of simulation, so it falls at the same time on a netlist, and
 the table and partition macros keep their instance paths in the netlists (run G1 planted faults
-there by the same texts). The four-state simulator ran all twelve runs of ``f7b5d49``
+there by the same texts). The four-state simulator ran all twelve runs of ``ec13c03``
 (the bench's four-state make target, ``tools/bench.mk``), and each ended in ``BENCH PASS``.
