@@ -12,6 +12,13 @@ bqu_top_CLOCKS := clk_core clk_ring tck scan_clk
 bqu_top_HELD   := scan_en: 0
 bqu_top_RESET  :=
 
+# The dispatch reads its three-entry tables with two-bit pointers (p_group, read_pointer), so
+# the reference holds x past their ends. From a power-up at pointer 3 no value of the netlist
+# matches every such x and the search finds no register relation at all, so the top lets the
+# value that synthesis chose stand there. The partition proves with every x free.
+bqu_partition_GOLDEN_X := free
+bqu_top_GOLDEN_X       := dont_care
+
 SCAN_OUTPUTS := scan_out
 
 # The netlist of the last stage comes with the layout's own stamps, so an up-to-date layout is
@@ -25,12 +32,12 @@ define run_equivalence
 	LIBS="$(SLOW_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
 	RTL_FILES="$(abspath $(RTL_FILES))" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CLOCKS="$($(1)_CLOCKS)" CONSTANTS="$($(1)_HELD)" \
-	RESET="$($(1)_RESET)" STAGES=$(BUILD)/$(1)/1_synth.stages SYNTH_STAMP=$(BUILD)/$(1)/stamps/synth \
+	RESET="$($(1)_RESET)" GOLDEN_X=$($(1)_GOLDEN_X) STAGES=$(BUILD)/$(1)/1_synth.stages SYNTH_STAMP=$(BUILD)/$(1)/stamps/synth \
 	THREADS=$(EQUIVALENCE_THREADS) WALL_S=$(EQUIVALENCE_WALL_S) $(3) \
 	tools/equivalence.sh
 endef
 
-.PHONY: equivalence-partition equivalence-top equivalence-selftest
+.PHONY: equivalence-partition equivalence-top equivalence-selftest equivalence-selftest-top
 
 equivalence-partition: $(call equivalence_netlist,bqu_partition)
 	$(call run_equivalence,bqu_partition,bqu_partition)
@@ -38,6 +45,17 @@ equivalence-partition: $(call equivalence_netlist,bqu_partition)
 equivalence-top: $(call equivalence_netlist,bqu_top)
 	$(call run_equivalence,bqu_top,bqu_top)
 
-# The netlist that passed, with an inverter before the D pin of its first scan flop, must fail
+# The netlist that passed, with an inverter before the D pin of one scan flop, must fail
+SCAN_FLOPS := SDFHx[0-9]_ASAP7_75t_[RLS]+
+
 equivalence-selftest: equivalence-partition
-	$(call run_equivalence,bqu_partition,selftest,EXPECT=1 MUTATION='SDFHx[0-9]_ASAP7_75t_[RLS]+')
+	$(call run_equivalence,bqu_partition,selftest,EXPECT=1 MUTATION='$(SCAN_FLOPS)')
+
+# At the top, the first scan flop, then a bit of the dispatch group counter. The counter's
+# value 3 indexes past the tables' ends, where golden_x: dont_care lets any value pass, so its
+# run shows whether that setting hides a fault of the counter.
+DISPATCH_COUNTER := u_dispatch\.p_group\[0\]
+
+equivalence-selftest-top: equivalence-top
+	$(call run_equivalence,bqu_top,selftest_top,EXPECT=1 MUTATION='$(SCAN_FLOPS)')
+	$(call run_equivalence,bqu_top,selftest_top_dispatch,EXPECT=1 MUTATION='$(SCAN_FLOPS)' MUTATION_INSTANCE='$(DISPATCH_COUNTER)')

@@ -14,9 +14,10 @@ rm -rf "$work"
 mkdir -p "$work/inputs"
 [ -f "$NETLIST" ] || { echo "$LEVEL: no netlist $NETLIST" >&2; exit 1; }
 
-# RTL newer than the last synthesis
+# RTL newer than the last synthesis; files that the level's synthesis did not read are skipped
 if [ -n "${SYNTH_STAMP:-}" ] && [ -f "$SYNTH_STAMP" ]; then
   for file in $RTL_FILES; do
+    grep -q "/$(basename "$file")\$" "$SYNTH_STAMP" || continue
     grep -q "$(sha256sum "$file" | cut -d' ' -f1)" "$SYNTH_STAMP" \
       || echo "$LEVEL: note: $file has changed since the last synthesis of this level"
   done
@@ -32,9 +33,24 @@ gatesyn ref --top "$LEVEL" "${options[@]}" "${removed[@]}" \
   --findings "$work/inputs/reference.findings" -o "$work/inputs/reference.v" $RTL_FILES \
   > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
+# Findings that leave an x in the reference: a read past an end, an unset or undriven value,
+# full_case or parallel_case. Under golden_x: free the netlist has to match every value of
+# such an x, under dont_care the value that synthesis chose passes.
+golden_x=${GOLDEN_X:-free}
+grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings" \
+  > "$work/x_findings.txt" || true
+if [ -s "$work/x_findings.txt" ]; then
+  echo "$LEVEL: golden_x: $golden_x, with $(wc -l < "$work/x_findings.txt") findings of x in the reference:"
+  sed "s/^/$LEVEL:   /" "$work/x_findings.txt"
+elif [ "$golden_x" != free ]; then
+  echo "$LEVEL: golden_x: $golden_x, but the reference holds no x" >&2
+  exit 1
+fi
+
 # Netlist without the scan outputs
 mutation=()
 [ -n "${MUTATION:-}" ] && mutation=(--invert-register-input "$MUTATION")
+[ -n "${MUTATION:-}" ] && [ -n "${MUTATION_INSTANCE:-}" ] && mutation+=(--instance "$MUTATION_INSTANCE")
 python3 "$TOOLS_DIR/equivalence_netlist.py" "$NETLIST" "$work/inputs/netlist.v" \
   --top "$LEVEL" "${removed[@]}" "${mutation[@]}"
 sha256sum "$NETLIST" > "$work/netlist.sha256"
@@ -58,7 +74,7 @@ list() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; echo
   echo "verilog_design2_top: $LEVEL"
   echo "liberty_files: [$(list $LIBS)]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(list $CLOCKS)]"
   [ "$(echo $CLOCKS | wc -w)" -gt 1 ] && echo "control_rule: off"

@@ -2,8 +2,8 @@
 """Copy of a placed netlist for the equivalence check.
 
 Outputs named by --remove-port become internal wires, to match a reference written without
-them. --invert-register-input puts an inverter in front of the D pin of one register, which
-the check has to reject.
+them. --invert-register-input puts an inverter in front of the D pin of one register, the first
+of the cell pattern or the first whose name matches --instance, which the check has to reject.
 """
 import argparse
 import re
@@ -28,11 +28,15 @@ def remove_port(text, module, port):
     return text
 
 
-def invert_register_input(text, cell_pattern):
+def invert_register_input(text, cell_pattern, name_pattern=None):
     instance = re.compile(r"^\s*(%s)\s+(\S+)\s*\((.*?)\);" % cell_pattern, re.M | re.S)
-    match = instance.search(text)
+    match = None
+    for candidate in instance.finditer(text):
+        if name_pattern is None or re.search(name_pattern, candidate.group(2)):
+            match = candidate
+            break
     if not match:
-        sys.exit(f"no instance of {cell_pattern}")
+        sys.exit(f"no instance of {cell_pattern}" + (f" named {name_pattern}" if name_pattern else ""))
     pins = match.group(3)
     data = re.search(r"\.D\(([^()]+)\)", pins)
     if not data:
@@ -62,6 +66,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--invert-register-input", metavar="CELL_PATTERN")
+    parser.add_argument("--instance", metavar="NAME_PATTERN",
+                        help="the first register of CELL_PATTERN whose name matches, not the first one")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -69,7 +75,7 @@ def main():
     for port in arguments.remove_port:
         text = remove_port(text, arguments.top, port)
     if arguments.invert_register_input:
-        text = invert_register_input(text, arguments.invert_register_input)
+        text = invert_register_input(text, arguments.invert_register_input, arguments.instance)
     with open(arguments.output, "w") as target:
         target.write(text)
 
