@@ -37,7 +37,8 @@ define run_equivalence
 	tools/equivalence.sh
 endef
 
-.PHONY: equivalence-partition equivalence-top equivalence-selftest equivalence-selftest-top
+.PHONY: equivalence-partition equivalence-top equivalence-selftest equivalence-selftest-top \
+  equivalence-selftest-top-dispatch
 
 equivalence-partition: $(call equivalence_netlist,bqu_partition)
 	$(call run_equivalence,bqu_partition,bqu_partition)
@@ -51,11 +52,16 @@ SCAN_FLOPS := SDFHx[0-9]_ASAP7_75t_[RLS]+
 equivalence-selftest: equivalence-partition
 	$(call run_equivalence,bqu_partition,selftest,EXPECT=1 MUTATION='$(SCAN_FLOPS)')
 
-# At the top, the first scan flop, then a bit of the dispatch group counter. The counter's
-# value 3 indexes past the tables' ends, where golden_x: dont_care lets any value pass, so its
-# run shows whether that setting hides a fault of the counter.
-DISPATCH_COUNTER := u_dispatch\.p_group\[0\]
-
+# At the top, the first scan flop
 equivalence-selftest-top: equivalence-top
 	$(call run_equivalence,bqu_top,selftest_top,EXPECT=1 MUTATION='$(SCAN_FLOPS)')
-	$(call run_equivalence,bqu_top,selftest_top_dispatch,EXPECT=1 MUTATION='$(SCAN_FLOPS)' MUTATION_INSTANCE='$(DISPATCH_COUNTER)')
+
+# A bit of the dispatch group counter, whose value 3 indexes past the tables' ends, where the
+# top's golden_x: dont_care lets any value pass. Its own target, since it ends with exit 2 and
+# takes the whole budget, which EQUIVALENCE_PROBE_WALL_S shortens.
+DISPATCH_COUNTER := u_dispatch\.p_group\[0\]
+EQUIVALENCE_PROBE_WALL_S ?= 1200
+
+equivalence-selftest-top-dispatch: equivalence-top
+	$(call run_equivalence,bqu_top,selftest_top_dispatch,EXPECT=1 MUTATION='$(SCAN_FLOPS)' \
+	  MUTATION_INSTANCE='$(DISPATCH_COUNTER)' WALL_S=$(EQUIVALENCE_PROBE_WALL_S))

@@ -40,7 +40,8 @@ golden_x=${GOLDEN_X:-free}
 grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/reference.findings" \
   > "$work/x_findings.txt" || true
 if [ -s "$work/x_findings.txt" ]; then
-  echo "$LEVEL: golden_x: $golden_x, with $(wc -l < "$work/x_findings.txt") findings of x in the reference:"
+  count=$(wc -l < "$work/x_findings.txt")
+  echo "$LEVEL: golden_x: $golden_x, with $count findings of x in the reference:"
   sed "s/^/$LEVEL:   /" "$work/x_findings.txt"
 elif [ "$golden_x" != free ]; then
   echo "$LEVEL: golden_x: $golden_x, but the reference holds no x" >&2
@@ -49,8 +50,10 @@ fi
 
 # Netlist without the scan outputs
 mutation=()
-[ -n "${MUTATION:-}" ] && mutation=(--invert-register-input "$MUTATION")
-[ -n "${MUTATION:-}" ] && [ -n "${MUTATION_INSTANCE:-}" ] && mutation+=(--instance "$MUTATION_INSTANCE")
+if [ -n "${MUTATION:-}" ]; then
+  mutation=(--invert-register-input "$MUTATION")
+  [ -n "${MUTATION_INSTANCE:-}" ] && mutation+=(--instance "$MUTATION_INSTANCE")
+fi
 python3 "$TOOLS_DIR/equivalence_netlist.py" "$NETLIST" "$work/inputs/netlist.v" \
   --top "$LEVEL" "${removed[@]}" "${mutation[@]}"
 sha256sum "$NETLIST" > "$work/netlist.sha256"

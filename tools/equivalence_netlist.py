@@ -36,7 +36,8 @@ def invert_register_input(text, cell_pattern, name_pattern=None):
             match = candidate
             break
     if not match:
-        sys.exit(f"no instance of {cell_pattern}" + (f" named {name_pattern}" if name_pattern else ""))
+        named = f" named {name_pattern}" if name_pattern else ""
+        sys.exit(f"no instance of {cell_pattern}{named}")
     pins = match.group(3)
     data = re.search(r"\.D\(([^()]+)\)", pins)
     if not data:
@@ -67,7 +68,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--invert-register-input", metavar="CELL_PATTERN")
     parser.add_argument("--instance", metavar="NAME_PATTERN",
-                        help="the first register of CELL_PATTERN whose name matches, not the first one")
+                        help="the first register of CELL_PATTERN whose name matches")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
