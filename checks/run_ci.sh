@@ -71,6 +71,8 @@ for level in partition top; do
   step "equivalence_${level}" make "equivalence-${level}"
 done
 step equivalence_selftest make equivalence-selftest
+step equivalence_selftest_top make equivalence-selftest-top
+step equivalence_selftest_top_dispatch make equivalence-selftest-top-dispatch EQUIVALENCE_PROBE_WALL_S=300
 
 echo
 if [ "${failed}" -gt 0 ]; then
