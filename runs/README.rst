@@ -273,6 +273,7 @@ router's fault count.
      - 0
      - 11,696
      - ``t16_t17_third_pass.rst``
+<<<<<<< HEAD
    * - T18
      - ``bqu_top``
      - GDS, power and drop only: table macros gated
@@ -323,6 +324,16 @@ router's fault count.
      - n/a
      - n/a
      - ``f3_mutants.rst``
+   * - E1
+     - ``bqu_top``
+     - equivalence of T18's final netlist with its RTL: proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e1_top_equivalence.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
 the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. T18, P8
@@ -339,9 +350,8 @@ each state held where it matters.
 
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
-``f3_mutants.rst``,
-the gate-level checks in ``g1_gate_checks.rst`` and the figure checks in
-``r1_figure_checks.rst``.
+``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
+``r1_figure_checks.rst`` and the top's equivalence proof in ``e1_top_equivalence.rst``.
 
 RTL freeze
 ----------
