@@ -5,9 +5,11 @@ Run E1 took the top's final netlist of run T18 and its synthesis stages, copied 
 folder once the layout had written its GDS, and proved it against the RTL it was built from.
 That RTL is the committed RTL with clock gates on the table macros' clocks in
 ``bqu_sram_128x64_2p.sv``; every file of the copy matched the hashes in T18's synthesis stamp.
-The partition stays a black box at the top, so each run here checks the top's own logic, the
-table macros at their pins and the partitions' pins. The equivalence jobs, their settings and
-the tool's own lines are in ``tools/README.rst`` and ``tools/equivalence_e1.txt``.
+The proof ran as ``make equivalence-top EQUIVALENCE_AS_PLACED=1`` with ``BUILD`` pointing at the
+copies and ``RTL_FILES`` at the copy of the RTL. The partition stays a black box at the top, so
+each run here checks the top's own logic, the table macros at their pins and the partitions'
+pins. The equivalence jobs, their settings and the tool's own lines are in ``tools/README.rst``
+and ``tools/equivalence_e1.txt``.
 
 Cause
 -----
