@@ -125,6 +125,10 @@ Self-tests
      - rejected
      - undecided, budget used up
      - 1,030
+   * - The same, both designs from the reset (the unchanged netlist passed so in 15 s)
+     - rejected
+     - undecided, budget used up
+     - 813
    * - Top, inverter at ``u_dispatch.table_ren[0]`` (probe, no target)
      - rejected
      - undecided, no register relation
