@@ -273,7 +273,6 @@ router's fault count.
      - 0
      - 11,696
      - ``t16_t17_third_pass.rst``
-<<<<<<< HEAD
    * - T18
      - ``bqu_top``
      - GDS, power and drop only: table macros gated
