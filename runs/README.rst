@@ -325,7 +325,7 @@ router's fault count.
      - ``f3_mutants.rst``
    * - E1
      - ``bqu_top``
-     - equivalence of T18's final netlist with its RTL: proved
+     - equivalence of T18's and T17's final netlists with their RTL: proved
      - n/a
      - n/a
      - n/a

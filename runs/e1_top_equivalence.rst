@@ -99,6 +99,22 @@ committed RTL, but its synthesis stages had been overwritten by T18's synthesis 
 could be copied, so it ran without them. That shows the proof needs the stages of the run
 that made the netlist, which the make target always gives.
 
+On the released layout
+----------------------
+
+The clock gates of T18 were taken out of the RTL again (``runs/t18_p8_macro_clock_gates.rst``),
+and T17 and P7 were rebuilt from the committed files. On commit ``6860be4``, ``make
+equivalence-top equivalence-partition equivalence-selftest-top EQUIVALENCE_AS_PLACED=1`` gave
+these lines for T17's final netlist, P7's final netlist and T17's netlist with the inverted
+``func_reset``::
+
+    bqu_top: eqcheck exit 0 after 15 s, job and logs in build/equivalence/bqu_top
+    bqu_partition: eqcheck exit 0 after 11 s, job and logs in build/equivalence/bqu_partition
+    bqu_top: NOT-EQUIVALENT (exit 1)
+    bqu_top: the bad netlist is rejected
+
+The dispatch counter's self-test was not run on T17 here; CI runs it.
+
 Self-tests
 ----------
 
