@@ -108,8 +108,8 @@ equivalence-top equivalence-partition equivalence-selftest-top EQUIVALENCE_AS_PL
 these lines for T17's final netlist, P7's final netlist and T17's netlist with the inverted
 ``func_reset``::
 
-    bqu_top: eqcheck exit 0 after 15 s, job and logs in build/equivalence/bqu_top
-    bqu_partition: eqcheck exit 0 after 11 s, job and logs in build/equivalence/bqu_partition
+    bqu_top: eqcheck exit 0 after 15 s, job and logs in ...
+    bqu_partition: eqcheck exit 0 after 11 s, job and logs in ...
     bqu_top: NOT-EQUIVALENT (exit 1)
     bqu_top: the bad netlist is rejected
 
