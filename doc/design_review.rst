@@ -68,7 +68,7 @@ planned or not yet run is not yet part of the flow.
      - serious
      - Power taken over the steady query phase (``query_start_ns`` to ``query_end_ns``), every macro charged
        as active, and MBIST power measured and shown lower.
-     - Sign-off power and IR at each level, and the MBIST power figure (not yet run)
+     - Sign-off power and IR at each level, and the MBIST power figure (runs P7 and T17)
    * - 8
      - A fail bit is set, and a core reset 10 ns before Capture-DR clears it. The TAP reads done with every
        status bit clean.
@@ -92,7 +92,7 @@ planned or not yet run is not yet part of the flow.
      - 259 result pins in the 10 um east mouth against 208 M4 tracks.
      - minor
      - Pins on M4 and M6 together, 364 tracks. With the restart signal the port has 260 pins.
-     - The top's pin placement and global route (not yet run)
+     - The top's pin placement and global route (runs T8 to T17)
    * - 12
      - TDO launched on the falling edge, as IEEE 1149.1 asks, leaves 0 ns of a 10 ns output budget at
        50 MHz.

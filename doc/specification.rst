@@ -685,6 +685,12 @@ records (supply-grid estimates): on T14's placement the grid reads 2.6% to 2.9% 
 section charges, and the sign-off analysis takes the Liberty figure. The outer columns leave a strip
 along each edge that one net feeds from one side only.
 
+On the final layout (run T17) the sign-off analysis reads 4.85% on VDD and 5.53% on VSS at the table
+macros, and every load of the top is over its 1.6%. Most of the design's power is the macros' clock pins,
+which are clocked in every cycle: 115 of a partition's 146.3 mW are its SRAMs. Clock gates at the macros
+and M7 straps on half the pitch are the remedies that the estimates of the run record of T18, P8 and T19
+support.
+
 Sizes and margins
 -----------------
 
@@ -714,8 +720,8 @@ the run that made it.
      - 192 x 126 um
      - spine about 35 x 262 um
    * - Measured
-     - not yet run
-     - not yet run
+     - 52,707 cells, 8,791 um2 (run P7)
+     - 76,358 cells, 11,696 um2 (run T17)
 
 The partition outline of 24,190 um2 less its macros leaves 12,960 um2, which puts the estimate at 65.6%
 as utilization is defined. The spine needs 6,800 + 2,250 um2 over the die height of 262 um, about 35 um.
