@@ -130,6 +130,37 @@ handoff-partition: $(BUILD)/bqu_partition/6_final.gds $(PARTITION_VIEWS)/bqu_par
 	cp constraints/bqu_partition/*.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
+# Scan chain description of both levels, walked in their final databases: the partition's six
+# chains, then the top's 32 at its ports with the partition chains laid in
+SCAN_DESCRIPTION := $(BUILD)/scan_description
+SCAN_DESCRIPTION_FILES := $(addprefix $(SCAN_DESCRIPTION)/,bqu_partition.tsv bqu_partition_summary.tsv \
+  bqu_partition_unscanned.tsv bqu_top.tsv bqu_top_summary.tsv bqu_top_unscanned.tsv test_modes.tsv)
+# GATESIM_AS_BUILT=1 reads the final databases as they lie, as the gate-level checks do
+scan_description_db = $(if $(GATESIM_AS_BUILT),,$(BUILD)/$(1)/6_final.odb)
+define run_scan_description
+	@mkdir -p $(SCAN_DESCRIPTION)
+	@echo "scan description: $(1)"
+	$(call run_query,$(1),$(abspath flow/scan_description.tcl)) \
+	  > $(SCAN_DESCRIPTION)/$(1).log 2>&1 || { grep '^scan description' $(SCAN_DESCRIPTION)/$(1).log; tail -5 $(SCAN_DESCRIPTION)/$(1).log; exit 1; }
+	@grep '^scan description' $(SCAN_DESCRIPTION)/$(1).log
+endef
+
+.PHONY: chain-descriptions
+chain-descriptions: $(SCAN_DESCRIPTION_FILES)
+$(SCAN_DESCRIPTION)/%.tsv: export DESCRIPTION_DIR = $(abspath $(SCAN_DESCRIPTION))
+
+$(SCAN_DESCRIPTION)/bqu_partition.tsv: $(call scan_description_db,bqu_partition) flow/scan_description.tcl \
+    flow/settings/bqu_partition.tcl
+	$(call run_scan_description,bqu_partition)
+
+$(SCAN_DESCRIPTION)/bqu_top.tsv: $(call scan_description_db,bqu_top) $(SCAN_DESCRIPTION)/bqu_partition.tsv \
+    flow/scan_description.tcl flow/settings/bqu_top.tcl rtl/bqu_tap.sv constraints/bqu_top/shift.sdc
+	$(call run_scan_description,bqu_top)
+
+$(SCAN_DESCRIPTION)/bqu_partition_summary.tsv $(SCAN_DESCRIPTION)/bqu_partition_unscanned.tsv: $(SCAN_DESCRIPTION)/bqu_partition.tsv ;
+$(SCAN_DESCRIPTION)/bqu_top_summary.tsv $(SCAN_DESCRIPTION)/bqu_top_unscanned.tsv $(SCAN_DESCRIPTION)/test_modes.tsv: \
+  $(SCAN_DESCRIPTION)/bqu_top.tsv ;
+
 # Every level from the committed sources to GDS, the sign-off command at each level, one run
 # at a time, and the project's own checks of the final layouts
 # Power sources of the top's drop analysis, made from the power-grid stage's bump sites; the
