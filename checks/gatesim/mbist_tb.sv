@@ -72,47 +72,157 @@ module mbist_tb;
 
   `include "tap.svh"
 
-  // Macro names by status bit
-  function automatic string macro_name(input int bit_index);
-    if (bit_index < 64)
-      return $sformatf("u_part%0d bank %0d half %0d", bit_index / 16, bit_index % 16 / 2, bit_index % 2);
-    return $sformatf("table macro %0d", bit_index - 64);
+  // Status bit of every macro instance, from the committed status map
+  string map_instance [72];
+
+  task automatic read_map(input string path);
+    int file;
+    int bit_index;
+    string line;
+    string macro_path;
+    string macro_cell;
+    int words;
+    int rows;
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "mbist: cannot open the status map %s", path);
+    void'($fgets(line, file));
+    rows = 0;
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%d %s %s %d", bit_index, macro_path, macro_cell, words) != 4 || bit_index < 0 || bit_index > 71
+          || map_instance[bit_index] != "")
+        $fatal(1, "mbist: status map line not understood: %s", line);
+      map_instance[bit_index] = macro_path;
+      rows++;
+    end
+    $fclose(file);
+    if (rows != 72)
+      $fatal(1, "mbist: status map has %0d rows, expected 72", rows);
+  endtask
+
+  // A macro is expected to fail where its instance path holds one of the fault texts, separated
+  // by colons, as the macro models match them
+  function automatic bit holds(input string path, input string text);
+    if (text.len() == 0 || text.len() > path.len())
+      return 1'b0;
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
-  // Faulty macros the run must find: none, u_part<p>, u_part<p>.u_store.g_bank[<b>].g_half[<h>]
-  // or g_table[<m>]
-  function automatic logic [71:0] expected_pass(input string fault);
+  function automatic logic [71:0] expected_pass(input string faults);
     logic [71:0] pass;
-    int index;
-    int bank;
-    int half;
+    int first;
+    int matched;
     pass = '1;
-    if (fault == "none")
+    if (faults == "none")
       return pass;
-    if ($sscanf(fault, "u_part%d.u_store.g_bank[%d].g_half[%d]", index, bank, half) == 3
-        && index >= 0 && index < 4 && bank >= 0 && bank < 8 && half >= 0 && half < 2)
-      pass[16 * index + 2 * bank + half] = 1'b0;
-    else if ($sscanf(fault, "u_part%d", index) == 1 && index >= 0 && index < 4 && fault.len() == 7)
-      pass[16 * index +: 16] = '0;
-    else if ($sscanf(fault, "g_table[%d]", index) == 1 && index >= 0 && index < 8)
-      pass[64 + index] = 1'b0;
-    else
-      $fatal(1, "mbist: unknown +expect_fault=%s", fault);
+    first = 0;
+    for (int i = 0; i <= faults.len(); i++)
+      if (i == faults.len() || faults[i] == ":") begin
+        matched = 0;
+        for (int m = 0; m < 72; m++)
+          if (holds({"dut.", map_instance[m]}, faults.substr(first, i - 1))) begin
+            pass[m] = 1'b0;
+            matched++;
+          end
+        if (matched == 0)
+          $fatal(1, "mbist: fault text %s names no macro of the status map", faults.substr(first, i - 1));
+        first = i + 1;
+      end
     return pass;
   endfunction
 
+  // Run length, measured on the netlist's own registers
+  `include "mbist_probes.svh"
+
+  int core_cycles = -1;
+  int status_tck = -1;
+  realtime request_at;
+
   initial begin
+    @(posedge run_request);
+    request_at = $realtime;
+    fork
+      begin
+        int count;
+        count = 0;
+        while (core_done !== 1'b1) begin
+          @(posedge clk_core);
+          count++;
+        end
+        core_cycles = count;
+      end
+      begin
+        int count;
+        count = 0;
+        while (status_done !== 1'b1) begin
+          @(posedge tck);
+          count++;
+        end
+        status_tck = count;
+      end
+    join_none
+  end
+
+  // Reset of one domain in the middle of a run: none, core, ring or tap
+  string reset_domain;
+  real reset_at_ns;
+
+  initial begin
+    if (!$value$plusargs("reset_during_run=%s", reset_domain))
+      reset_domain = "none";
+    if (!$value$plusargs("reset_at_ns=%f", reset_at_ns))
+      reset_at_ns = 1000.0;
+    if (reset_domain != "none") begin
+      @(posedge run_request);
+      #(reset_at_ns);
+      $display("mbist: %s reset at %0.1f ns into the run", reset_domain, reset_at_ns);
+      case (reset_domain)
+        "core": begin
+          rst_core_n = 1'b0;
+          #(CORE_PERIOD_NS * 8) rst_core_n = 1'b1;
+        end
+        "ring": begin
+          rst_ring_n = 1'b0;
+          #(RING_PERIOD_NS * 8) rst_ring_n = 1'b1;
+        end
+        "tap": begin
+          trst_n = 1'b0;
+          #(TCK_PERIOD_NS * 2) trst_n = 1'b1;
+        end
+        default: $fatal(1, "mbist: unknown +reset_during_run=%s", reset_domain);
+      endcase
+    end
+  end
+
+  initial begin
+    string map_path;
     string fault;
     logic [3:0] captured;
     logic [127:0] out;
     logic [71:0] expected;
+    logic expected_done;
     logic [71:0] pass;
     logic done;
     int failed;
+    int run_tck;
 
+    if (!$value$plusargs("mbist_map=%s", map_path))
+      $fatal(1, "mbist: no +mbist_map=<status map>");
+    read_map(map_path);
     if (!$value$plusargs("expect_fault=%s", fault))
-      $fatal(1, "mbist: no +expect_fault=<none|u_partN|g_table[M]>");
+      $fatal(1, "mbist: no +expect_fault=<none|instance text[:instance text...]>");
+    if (!$value$plusargs("run_tck=%d", run_tck))
+      run_tck = RUN_TCK;
     expected = expected_pass(fault);
+    expected_done = 1'b1;
+    // A TAP reset ends the run and clears the status that the TAP holds
+    if (reset_domain == "tap") begin
+      expected = '0;
+      expected_done = 1'b0;
+    end
     failed = 0;
 
     // Resets, all well past their minimum lengths
@@ -135,17 +245,27 @@ module mbist_tb;
       $display("mbist: FAIL, instruction register captured %b", captured);
       failed++;
     end
-    tap_idle(RUN_TCK);
+    tap_idle(run_tck);
     tap_instruction(IR_MBIST_STATUS, captured);
     tap_data(73, out);
     done = out[0];
     pass = out[72:1];
 
-    $display("mbist: status done %b pass %018h, expected done 1 pass %018h", done, pass, expected);
+    if (core_cycles >= 0)
+      $display("mbist: done rose %0d clk_core cycles after the request (%0.1f ns)", core_cycles,
+               core_cycles * CORE_PERIOD_NS);
+    else
+      $display("mbist: done never rose in clk_core");
+    if (status_tck >= 0)
+      $display("mbist: the TAP held the status %0d tck cycles after the request, of %0d waited", status_tck,
+               run_tck);
+    else
+      $display("mbist: the TAP never held a finished status");
+    $display("mbist: status done %b pass %018h, expected done %b pass %018h", done, pass, expected_done, expected);
     for (int m = 0; m < 72; m++)
       if (pass[m] !== 1'b1)
-        $display("mbist: %s (pass[%0d]) reads %b", macro_name(m), m, pass[m]);
-    if (done !== 1'b1 || pass !== expected) begin
+        $display("mbist: %s (pass[%0d]) reads %b", map_instance[m], m, pass[m]);
+    if (done !== expected_done || pass !== expected) begin
       $display("mbist: FAIL, status differs from the expected one");
       failed++;
     end

@@ -15,7 +15,14 @@ class Netlist:
         self.instances = {}
         for match in INSTANCE.finditer(self.text):
             name = match.group(2).strip()
-            pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+            pins = {}
+            for pin, net in PIN.findall(match.group(3)):
+                net = net.strip()
+                if net.startswith("{"):
+                    bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                pins[pin] = net
             self.instances[name] = (match.group(1), pins, match.start(), match.end())
         if not self.instances:
             sys.exit(f"{path}: no instances found")
@@ -117,3 +124,58 @@ def walk_chain(netlist, chain):
         flop, more = next_scan_flop(netlist, netlist.instances[flop][1]["QN"], end)
         inverters += more
     return flops, inverters
+
+
+def next_chain_stop(netlist, net, end):
+    """Path from a scan net to the next scan flop, partition scan input or the port named end:
+    the inverters and lockup latches passed, in order, and the stop itself"""
+    found = []
+    nets = [(net, [])]
+    seen = set()
+    while nets:
+        net, path = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if len(seen) > 256:
+            raise ScanPathError(f"scan net {net} spreads through more than 256 nets")
+        if net == end:
+            found.append(path + [("port", end)])
+        for name, pin in netlist.loads(net):
+            cell, pins, _, _ = netlist.instances[name]
+            if pin == "SI":
+                found.append(path + [("flop", name)])
+            elif pin.startswith("scan_in[") and cell == "bqu_partition":
+                found.append(path + [("partition", f"{name}:{pin[8:-1]}")])
+            elif pin == "A" and BUFFERS.match(cell):
+                step = [("inverter", name)] if cell.startswith("INV") else []
+                nets.append((pins["Y"], path + step))
+            elif pin == "D" and cell.startswith("DLL"):
+                nets.append((pins["Q"], path + [("lockup", name)]))
+    if len(found) > 1:
+        raise ScanPathError(f"scan path forks behind {net}: " + ", ".join(stops[-1][1] for stops in found))
+    if not found:
+        raise ScanPathError(f"scan path ends at {net}")
+    return found[0]
+
+
+def walk_elements(netlist, chain):
+    """Scan flops, lockup latches, inverters and partition chains from scan_in[chain] to
+    scan_out[chain], in shift order, as (kind, instance) pairs"""
+    end = f"scan_out[{chain}]"
+    elements = []
+    net = f"scan_in[{chain}]"
+    while True:
+        path = next_chain_stop(netlist, net, end)
+        elements += path
+        kind, name = path[-1]
+        if kind == "port":
+            elements.pop()
+            return elements
+        if len(elements) > len(netlist.instances):
+            raise ScanPathError(f"chain {chain} loops")
+        if kind == "flop":
+            net = netlist.instances[name][1]["QN"]
+        else:
+            instance, inner = name.split(":")
+            net = netlist.instances[instance][1][f"scan_out[{inner}]"]

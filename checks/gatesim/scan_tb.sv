@@ -6,7 +6,6 @@ module scan_tb;
   localparam int CHAINS = 32;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real TCK_PERIOD_NS = 20.0;
-  localparam logic [3:0] IR_SCAN = 4'b0010;
 
   // Stream sections, in cycles
   localparam int MARGIN = 64;
@@ -74,10 +73,13 @@ module scan_tb;
     .scan_out(scan_out)
   );
 
-  // Expected lengths and inversions, from the chain lists and the netlists
+  // Expected lengths and inversions, then the SCAN instruction and the shift level of scan_en,
+  // all from the scan chain description
   int expected_length [CHAINS];
   bit expected_inverting [CHAINS];
-  logic [31:0] chain_words [2 * CHAINS];
+  logic [31:0] chain_words [2 * CHAINS + 2];
+  logic [3:0] scan_instruction;
+  logic shift_enable;
   int longest;
 
   // One tck cycle, inputs after the falling edge
@@ -124,6 +126,11 @@ module scan_tb;
       expected_inverting[chain] = chain_words[2 * chain + 1][0];
       longest = expected_length[chain] > longest ? expected_length[chain] : longest;
     end
+    if ($isunknown(chain_words[2 * CHAINS]) || $isunknown(chain_words[2 * CHAINS + 1]))
+      $fatal(1, "scan: no test-mode settings after the chains");
+    scan_instruction = chain_words[2 * CHAINS][3:0];
+    shift_enable = chain_words[2 * CHAINS + 1][0];
+    $display("scan: instruction %b, scan_en %b in shift", scan_instruction, shift_enable);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -152,10 +159,10 @@ module scan_tb;
     #(TCK_PERIOD_NS);
     trst_n = 1'b1;
     #(TCK_PERIOD_NS);
-    tap_instruction(IR_SCAN);
+    tap_instruction(scan_instruction);
 
     // Shift: scan_in after the rising edge, scan_out just before the next one
-    scan_en = 1'b1;
+    scan_en = shift_enable;
     #(SCAN_PERIOD_NS);
     for (int t = 0; t < total; t++) begin
       #(SCAN_PERIOD_NS * 0.25) scan_in = stream[t];
