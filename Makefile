@@ -43,26 +43,42 @@ bqu_top_PARAMETERS :=
 bqu_top_BLACKBOXES := bqu_partition
 bqu_top_BLOCKS := bqu_partition
 
-# The partition's own views, for the top: abstract LEF and a timing model for each corner
+# Timing modes, as the sign-off configurations list them
+bqu_partition_MODES := func shift capture mbist
+bqu_top_MODES := func shift capture mbist tap
+
+# Each level's views as a block: abstract LEF, a timing model for each corner and the
+# constraints of each mode. The top reads the partition's from PARTITION_VIEWS.
+VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := $(BUILD)/bqu_partition/views
 PARTITION_ABSTRACT_SOURCE ?= 6_final
+bqu_partition_ABSTRACT_SOURCE = $(PARTITION_ABSTRACT_SOURCE)
+bqu_top_ABSTRACT_SOURCE := 6_final
+# The chip's bumps land on the top's M9 straps
+bqu_top_SUPPLY_PIN_LAYERS := M9
+level_libs = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+level_mode_sdcs = $(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 
 # Flow constraints by level, until then a scratch file in the level's build folder
 flow_sdc = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/$(1)/scratch.sdc)
-# The flow SDC sources its neighbours, so all of them count as inputs
-sdc_inputs = $(call flow_sdc,$(1)) $(filter-out $(call flow_sdc,$(1)),$(wildcard constraints/$(1)/*.sdc))
+# The flow SDC sources its neighbours, so all of them count as inputs. The top's views SDC
+# feeds its hand-off views alone and is left out, so that the top's layout stays current
+# without it. The partition's has counted since its first layout and stays in.
+sdc_inputs = $(call flow_sdc,$(1)) $(filter-out $(call flow_sdc,$(1)) constraints/bqu_top/views.sdc, \
+  $(wildcard constraints/$(1)/*.sdc))
 
 LEVELS := bqu_partition bqu_top
 STAGES := synth floorplan pdn place
 
-.PHONY: all help $(foreach level,partition top,$(foreach stage,$(STAGES) views picture,$(stage)-$(level))) FORCE
+.PHONY: all help $(foreach level,partition top,$(foreach stage,$(STAGES) views picture handoff,$(stage)-$(level))) FORCE
 .SECONDARY:
 
 all: place-partition place-top
 
 help:
 	@echo "make synth-partition | floorplan-partition | pdn-partition | place-partition | views-partition | picture-partition"
-	@echo "make synth-top | floorplan-top | pdn-top | place-top | picture-top"
+	@echo "make synth-top | floorplan-top | pdn-top | place-top | views-top | picture-top"
+	@echo "make handoff   (views of both levels for chip integration, in $(BUILD)/handoff)"
 	@echo "make synth-partition-lanes4   (cell count of the partition at LANES=4)"
 
 synth-partition: $(BUILD)/bqu_partition/1_synth.v
@@ -70,6 +86,7 @@ floorplan-partition: $(BUILD)/bqu_partition/2_floorplan.odb
 pdn-partition: $(BUILD)/bqu_partition/3_pdn.odb
 place-partition: $(BUILD)/bqu_partition/4_place.odb
 views-partition: $(PARTITION_VIEWS)/bqu_partition.lef
+views-top: $(BUILD)/bqu_top/views/bqu_top.lef
 picture-partition: $(BUILD)/bqu_partition/4_place.png
 picture-final-partition: $(BUILD)/bqu_partition/6_final.png
 
@@ -98,7 +115,8 @@ layout_env = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD)/$(1)) FLOW_DIR=$(abspath fl
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	MACRO_LEFS="$(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)" \
 	MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)" \
-	BLOCK_VIEWS="$(abspath $(PARTITION_VIEWS))" PARTITION_ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
+	BLOCK_VIEWS="$(abspath $(PARTITION_VIEWS))" VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) \
+	ABSTRACT_SOURCE=$($(1)_ABSTRACT_SOURCE) SUPPLY_PIN_LAYERS="$($(1)_SUPPLY_PIN_LAYERS)" \
 	DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
 
 # Picture of a saved stage, drawn by KLayout from the DEF
@@ -116,19 +134,6 @@ include tools/equivalence.mk
 include checks/checks.mk
 include checks/gatesim.mk
 include checks/figures.mk
-
-# Hand-off views of the partition for the top: layout, abstract, timing per corner, netlist,
-# parasitics and constraints, gathered in one folder
-HANDOFF := $(BUILD)/bqu_partition/handoff
-.PHONY: handoff-partition
-handoff-partition: $(BUILD)/bqu_partition/6_final.gds $(PARTITION_VIEWS)/bqu_partition.lef
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/bqu_partition/6_final.gds $(HANDOFF)/bqu_partition.gds
-	cp $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_LIBS) $(HANDOFF)/
-	cp $(BUILD)/bqu_partition/6_final.v $(HANDOFF)/bqu_partition.v
-	cp $(BUILD)/bqu_partition/6_final.spef $(HANDOFF)/bqu_partition.spef
-	cp constraints/bqu_partition/*.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
 
 # Scan chain description of both levels, walked in their final databases: the partition's six
 # chains, then the top's 32 at its ports with the partition chains laid in
@@ -175,7 +180,7 @@ bump-sources-check: $(BUILD)/bqu_top/3_pdn.odb flow/bump_sources.py
 	cmp $(BUILD)/bqu_top/bumps.toml signoff/bqu_top_bumps.toml || { echo "signoff/bqu_top_bumps.toml is out of date: make bump-sources"; exit 1; }
 
 .PHONY: signoff
-signoff: handoff-partition gds-top
+signoff: handoff
 	signoff run signoff/bqu_partition.toml
 	signoff run signoff/bqu_top.toml
 	$(MAKE) routed-partition routed-top gatesim figures-partition figures-top flat-timing
@@ -239,7 +244,8 @@ ROUTED_STAGES := cts:4_place.odb:5_cts.odb grt:5_cts.odb:6_1_grt.odb route:6_1_g
   eco:6_2_route.odb:6_3_eco.odb final:6_3_eco.odb:6_final.odb
 stage_field = $(word $(2),$(subst :, ,$(1)))
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTED_STAGES),$(eval $(call routed_stage_rules,$(level),$(call stage_field,$(stage),1),$(call stage_field,$(stage),2),$(call stage_field,$(stage),3)))))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.v: $(BUILD)/$(level)/6_final.odb ;))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/6_final.spef: \
+  $(BUILD)/$(level)/6_final.odb ;))
 
 .PHONY: picture-final-partition picture-final-top cts-partition grt-partition route-partition eco-partition final-partition gds-partition
 .PHONY: cts-top grt-top route-top eco-top final-top gds-top
@@ -274,22 +280,62 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $$(%_GDS)
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/$*/gds/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 
-PARTITION_LIBS := $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/bqu_partition_$(corner).lib)
+PARTITION_LIBS := $(call level_libs,bqu_partition)
 bqu_top_VIEWS = $(PARTITION_VIEWS)/bqu_partition.lef $(PARTITION_LIBS)
-$(PARTITION_LIBS): $(PARTITION_VIEWS)/bqu_partition.lef ;
 
 $(eval $(call level_rules,bqu_partition,partition))
 $(eval $(call level_rules,bqu_top,top))
 
-# The partition as a block of the top
-$(BUILD)/bqu_partition/stamps/views: $(BUILD)/bqu_partition/$(PARTITION_ABSTRACT_SOURCE).odb flow/views.tcl flow/load.tcl \
-    $(call sdc_inputs,bqu_partition) FORCE
-	$(update_stamp)
+# A level as a block: the abstract and the timing models come from one rule, each mode's
+# constraints from one of their own. The views of the blocks inside a level count as inputs.
+define views_rules
+$(BUILD)/$(1)/stamps/views: STAMP_WORDS = $$($(1)_ABSTRACT_SOURCE) $$($(1)_SUPPLY_PIN_LAYERS)
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$$($(1)_ABSTRACT_SOURCE).odb flow/views.tcl flow/settings/$(1).tcl \
+    $$(sort $$(call sdc_inputs,$(1)) constraints/$(1)/views.sdc) $$($(1)_VIEWS) FORCE
+	$$(update_stamp)
 
-$(PARTITION_VIEWS)/bqu_partition.lef: $(BUILD)/bqu_partition/stamps/views
-	$(call run_layout,bqu_partition,views_slow,views.tcl)
-	$(call run_layout,bqu_partition,views_typical,views.tcl)
-	$(call run_layout,bqu_partition,views_fast,views.tcl)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
+	$$(call run_layout,$(1),views_slow,views.tcl)
+	$$(call run_layout,$(1),views_typical,views.tcl)
+	$$(call run_layout,$(1),views_fast,views.tcl)
+
+$$(call level_libs,$(1)): $(BUILD)/$(1)/views/$(1).lef ;
+
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/stamps/views
+	$$(call run_layout,$(1),sdc_$$*,views.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+# Hand-off of each level for chip integration, gathered from the final layout and the views:
+# GDS, abstract, Liberty of each corner, netlist, parasitics and the SDC of every mode
+HANDOFF_DIR := $(BUILD)/handoff
+signoff_modes = $(sort $(patsubst constraints/$(1)/%.sdc,%,$(filter constraints/$(1)/%.sdc, \
+  $(subst ", ,$(shell grep '^sdc = ' signoff/$(1).toml)))))
+handoff_inputs = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/views/$(1).lef $(call level_libs,$(1)) \
+  $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(call level_mode_sdcs,$(1))
+
+# A mode that sign-off reads and the hand-off leaves out, or the reverse, stops the hand-off
+define handoff_rules
+handoff-$(2): handoff-modes-$(2) $$(call handoff_inputs,$(1))
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $$(call level_libs,$(1)) $$(call level_mode_sdcs,$(1)) $(HANDOFF_DIR)/$(1)/
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	@ls -l $(HANDOFF_DIR)/$(1)
+
+.PHONY: handoff-modes-$(2)
+handoff-modes-$(2):
+	@$$(if $$(filter-out $$($(1)_MODES),$$(call signoff_modes,$(1)))$$(filter-out $$(call signoff_modes,$(1)),$$($(1)_MODES)), \
+	  echo "$(1): signoff/$(1).toml lists the modes $$(call signoff_modes,$(1)) and the hand-off $$($(1)_MODES)"; exit 1, \
+	  echo "$(1): modes $$($(1)_MODES)")
+endef
+$(eval $(call handoff_rules,bqu_partition,partition))
+$(eval $(call handoff_rules,bqu_top,top))
+
+.PHONY: handoff
+handoff: handoff-partition handoff-top
 
 # Cell count of the partition at four lanes
 $(BUILD)/bqu_partition_lanes4/1_synth.v: $(BUILD)/bqu_partition/stamps/synth

@@ -55,8 +55,6 @@ early-top: $(BUILD)/bqu_top/4_place.odb
 # Routed design: constraints of every mode, macros, supplies, unrouted nets, router DRC and
 # slack. Each mode is read in a session of its own; the first also judges the layout.
 ROUTED_CHECK := $(abspath checks/routed_checks.tcl)
-bqu_partition_MODES := func shift capture mbist
-bqu_top_MODES := func shift capture mbist tap
 bqu_top_ROUTED_VIEWS := BLOCK_LEF=$(abspath $(PARTITION_VIEWS))/bqu_partition.lef \
   BLOCK_LIB=$(abspath $(PARTITION_VIEWS))/bqu_partition_slow.lib
 
