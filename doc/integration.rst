@@ -27,7 +27,8 @@ Hand-off views
    * - Netlist
      - Final Verilog netlists of ``bqu_top`` and ``bqu_partition``, with scan stitched
    * - SPEF
-     - Extracted parasitics of each level
+     - Extracted parasitics of each level. The PDK's extraction rules have one corner, so one file
+       of each level serves every timing corner.
    * - SDC
      - One file for each mode: ``func``, ``shift``, ``capture``, ``mbist`` and ``tap``
    * - Scan description
