@@ -8,11 +8,10 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Standard cell grid, and the straps above it that cover the whole die. With the M8 and M9
-# straps of run T14 (one 1.6 um M9 strap per bump column, 1.6 um M8 straps on a 12 um pitch)
-# and the partitions drawing their power, an estimate on that placement read a static drop of
-# 16% on VDD and 31% on VSS; this grid (with M7 over the partitions as in T14) is estimate c3
-# of the run records, over the limit of 1.6%.
+# Standard cell grid, and the straps above it that cover the whole die. The bump columns of
+# run T17 (VDD and VSS alternating by column, M9 in one-net bands) left VSS fed sideways over M8
+# alone; the checkerboard with interleaved M9 feeds each point from its net's nearest bumps in
+# both directions (estimates d0 to d6 of the run records).
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -35,20 +34,21 @@ set m6_width 0.288
 set m6_pair [expr { 2 * $m6_width + 0.096 }]
 set m6_offset [expr { fmod($channel_bottom - $m6_pair - 0.1, $m6_pitch) }]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 2.0
 # M8 as dense as its width and long-wire spacing allow
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
-# M9 in bands under the bump columns, each of the column's net: VDD under even columns, VSS
-# under odd ones. The bands fill most of a column, so that M8 carries the current sideways
-# over less than half a column pitch between them.
-for { set k 0 } { $k < $m9_band_straps } { incr k } {
-  set offset [expr { $bump_offset_x - ($m9_band_straps * $m9_band_step - ($m9_band_step - $m9_band_width)) / 2 \
-    + $k * $m9_band_step }]
-  add_pdn_stripe -grid core -layer M9 -width $m9_band_width -pitch [expr { 2 * $bump_pitch }] -offset $offset -nets VDD
-  add_pdn_stripe -grid core -layer M9 -width $m9_band_width -pitch [expr { 2 * $bump_pitch }] \
-    -offset [expr { $offset + $bump_pitch }] -nets VSS
-}
+# Bump array centred on the die, at least half a pad from each edge
+set die_height [expr { [[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDefUnits]) }]
+set bump_columns [expr { int(($die_width - $bump_pad) / $bump_pitch) + 1 }]
+set bump_rows [expr { int(($die_height - $bump_pad) / $bump_pitch) + 1 }]
+set bump_offset_x [expr { ($die_width - ($bump_columns - 1) * $bump_pitch) / 2 }]
+set bump_offset_y [expr { ($die_height - ($bump_rows - 1) * $bump_pitch) / 2 }]
+
+# M9 pairs centred on every bump column: a VDD strap just west of it and a VSS strap just east
+set m9_offset [expr { fmod($bump_offset_x - $m9_pitch / 4 - $m9_width / 2, $m9_pitch) }]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $m9_pitch / 2 - $m9_width }] \
+  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -63,12 +63,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partition -macro -cells bqu_partition
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Table macros: supply on M4 across each macro, picked up by M5 straps over it. Wider M5
-# straps and M6 and M7 straps of their own over the macros more than halved their drop in the
-# estimate, but the router then left about 300 faults around the macros, on the tracks where
-# the partitions' wires cross them.
+# Table macros: supply on M4 across each macro, picked up by M5 straps over it that meet every
+# rail along its length. M6 and M7 straps of their own over the macros halved their drop in an
+# estimate of run T14, but the router then left about 300 faults around the macros, on the
+# tracks where the partitions' wires cross them.
 define_pdn_grid -name regfile -macro -cells $regfile_master -halo [lrepeat 4 $regfile_halo]
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch $regfile_m5_pitch -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 
@@ -106,12 +106,12 @@ set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set bumps [open $level_dir/reports/bumps.txt w]
 puts $bumps "net layer x_um y_um"
-set column 0
-for { set x $bump_offset_x } { $x < [$die xMax] / double($dbu) } { set x [expr { $x + $bump_pitch }] } {
-  for { set y $bump_offset_y } { $y < [$die yMax] / double($dbu) } { set y [expr { $y + $bump_pitch }] } {
-    puts $bumps "[expr { $column % 2 ? "VSS" : "VDD" }] M9 $x $y"
+for { set column 0 } { $column < $bump_columns } { incr column } {
+  for { set row 0 } { $row < $bump_rows } { incr row } {
+    set x [expr { $bump_offset_x + $column * $bump_pitch }]
+    set y [expr { $bump_offset_y + $row * $bump_pitch }]
+    puts $bumps [format "%s M9 %.3f %.3f" [expr { ($column + $row) % 2 ? "VSS" : "VDD" }] $x $y]
   }
-  incr column
 }
 close $bumps
 

@@ -50,17 +50,21 @@ set scan_enable_port scan_en
 set scan_first_chain 24
 set scan_end_lockup 0
 
-# Power grid: bumps on a 50 um pitch, VDD and VSS in alternate columns. The array is centred
-# on the die, so that each net's outer column lies as far from its edge on both sides.
+# Power grid: bumps on a 50 um pitch in a checkerboard of VDD and VSS, the array centred on
+# the die. Pads are taken as 20 um square: the drop analysis feeds each bump at points under its
+# pad on the M9 straps of its net.
 set bump_pitch 50.0
-set bump_offset_x 16.0
-set bump_offset_y 32.0
-# Pads are taken as 20 um square: the drop analysis feeds each bump at points under its pad
 set bump_pad 20.0
-# M9 bands: 15 straps of 2 um on a 3 um step, 44 um of each 50 um column
-set m9_band_straps 15
-set m9_band_width 2.0
-set m9_band_step 3.0
+# M9 straps of VDD and VSS alternate on a pitch of an eighth of the bump pitch, so that every
+# column of bumps sees the same straps: three of each net under every pad
+set m9_width 2.0
+set m9_pitch 6.25
+# M7 pairs over the whole die, twice as dense as run T17's: the table macros and the spine's
+# cells took most of the drop there
+set m7_pitch 5.4
+# M5 straps over the table macros meet every M4 rail of the macro along its length, not once
+# or twice as on the 5.4 um pitch of run T17
+set regfile_m5_pitch 0.54
 # M5 straps of the logic: pitch, width and spacing of each VSS and VDD pair. North pins keep
 # clear of them, whose vias reach M3 at the top row's rail. Straps of 0.216 um, whose via
 # stacks take more M4 tracks, left over 200 router faults at the channel's west mouth.

@@ -78,3 +78,79 @@ table macros' current reaches their M4 supply pins through M5 straps that span 1
 M6 straps; and a net whose outer bump column lies 50 um in from the die's edge feeds that edge
 region from one side only over M8, which is the partitions' worst drop on VSS. The limit of
 1.6% for the top is not met by any variant, nor by one that routing could take.
+
+Checkerboard study
+------------------
+
+The same estimate on T17's placement (``4_place.odb``), with ``grid_d.tcl`` and its environment
+settings for each variant, the instance powers of T17's sign-off power report (table macros at
+their Liberty 8.2 mW, no added estimate) and each partition at 98.3 mW (P7's 146.3 mW less the
+48 mW that the old limits added to its 16 SRAMs). The sources are 2 um squares at the sign-off
+configuration's feed points (``feed.py``: five points along each strap of the bump's net under
+its 20 um pad), and every layer takes the resistance that the sign-off analysis logged (M1
+1.268 to M9 0.401 ohm a square, vias 6.3 to 17.2 ohm), so that the figures can be held against
+the sign-off run. On T17's own routed database at T17's sign-off powers the estimate read
+3.65% / 4.16% at the logic, 10.0% / 10.1% at the table macros and 2.1% / 3.3% at the partitions,
+where the sign-off analysis read 3.90% / 4.57%, 4.85% / 5.53% and 3.35% / 3.91%: the estimate
+overstates the table macros by about two and understates the partitions by a third, so it ranks
+grids and does not replace the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Logic VDD / VSS (%)
+     - Table macros VDD / VSS (%)
+     - Partitions VDD / VSS (%)
+   * - ``d0``
+     - T17's grid and bump columns
+     - 2.51 / 2.91
+     - 7.93 / 8.07
+     - 1.41 / 2.21
+   * - ``d1``
+     - checkerboard bumps, M9 interleaved (2 um straps, pairs on 6.25 um)
+     - 2.56 / 2.60
+     - 7.95 / 7.95
+     - 1.34 / 1.64
+   * - ``d2``
+     - d1, M5 over the table macros on 1.08 um (was 5.4)
+     - 2.26 / 2.32
+     - 4.03 / 3.68
+     - 1.34 / 1.64
+   * - ``d3``
+     - d2, M7 straps of the table macros' own on 2.7 um
+     - 7.29 / 7.33
+     - 8.53 / 8.39
+     - 1.35 / 1.64
+   * - ``d4``
+     - d2, M7 pairs on 5.4 um over the whole die (was 10.8)
+     - 1.24 / 1.29
+     - 3.13 / 2.96
+     - 1.05 / 1.41
+   * - ``d5``
+     - d1, M5 over the table macros on 0.54 um
+     - 2.21 / 2.17
+     - 3.31 / 3.13
+     - 1.34 / 1.64
+   * - ``d6``
+     - d4 with M5 over the table macros on 0.54 um
+     - 1.25 / 1.27
+     - 2.48 / 2.43
+     - 1.05 / 1.41
+   * - ``d6a``
+     - d6 with T17's bump columns
+     - 1.49 / 1.79
+     - 2.57 / 2.65
+     - 1.20 / 1.92
+   * - ``d6b``
+     - d6 with T17's bump columns and M9 bands
+     - 1.42 / 1.56
+     - 2.49 / 2.51
+     - 1.17 / 1.85
+
+The macros' own M7 straps (d3) made things worse. Their macro grid has no M7 to M8 connection,
+which is the likely cause; it was not looked into further. The table macros' drop is mostly local: their M4
+rails met one or two M5 straps each on the 5.4 um pitch, and the 10.8 um M7 pitch left most
+macros without an M7 pair over them. The checkerboard takes about half a point off VSS at the
+logic and the partitions (d6 against d6a). Grid d6 is laid in run T20.

@@ -14,11 +14,17 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 # The technology LEF gives M8 and M9 no resistance: they take 0.401 ohm a square, the value
 # that the sign-off drop analysis logged for M7 to M9 on run T14
-foreach {l r} {M8 0.401 M9 0.401} { [$tech findLayer $l] setResistance $r }
-pdngen -ripup
-pdngen -reset
-source $::env(GRID)
-pdngen
+foreach {l r} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+    M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  [$tech findLayer $l] setResistance $r
+}
+# An empty GRID keeps the database's own grid
+if { $::env(GRID) ne "" } {
+  pdngen -ripup
+  pdngen -reset
+  source $::env(GRID)
+  pdngen
+}
 set part_w $::env(PART_W)
 set f [open $::env(POWER_TSV)]
 set n 0
