@@ -101,6 +101,9 @@ synth-partition-lanes4: $(BUILD)/bqu_partition_lanes4/1_synth.v
 
 # A stage runs again only when the content of its inputs changes: each stamp holds their
 # hashes and the settings, and is rewritten only when these differ.
+# STAMP_WORDS is private and set on every stamp. A target-specific value is otherwise inherited
+# by prerequisites, so a stamp without words of its own, reached from a later stage, took other
+# words than the same stamp made on its own, and its stage ran again.
 define update_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_WORDS)"; } > $@.new
@@ -192,14 +195,14 @@ ci:
 
 # Stages of one level
 define level_rules
-$(BUILD)/$(1)/stamps/synth: STAMP_WORDS = $$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
+$(BUILD)/$(1)/stamps/synth: private STAMP_WORDS = $$($(1)_PARAMETERS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
 $(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) $$(call sdc_inputs,$(1)) tools/synth.tcl FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	$$(call run_synth,$(1),$(BUILD)/$(1),$$($(1)_PARAMETERS))
 
-$(BUILD)/$(1)/stamps/floorplan: STAMP_WORDS = $$(DONT_USE)
+$(BUILD)/$(1)/stamps/floorplan: private STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/floorplan_$(2).tcl flow/scan_swap.tcl \
     flow/load.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
@@ -207,6 +210,7 @@ $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/1_synth.v flow/floorplan_$(2).tcl 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	$$(call run_layout,$(1),floorplan,floorplan_$(2).tcl)
 
+$(BUILD)/$(1)/stamps/pdn: private STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/2_floorplan.odb flow/pdn_$(2).tcl flow/load.tcl flow/settings/$(1).tcl \
     tools/hooks/pdngen_options.tcl FORCE
 	$$(update_stamp)
@@ -214,7 +218,7 @@ $(BUILD)/$(1)/stamps/pdn: $(BUILD)/$(1)/2_floorplan.odb flow/pdn_$(2).tcl flow/l
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 	$$(call run_layout,$(1),pdn,pdn_$(2).tcl)
 
-$(BUILD)/$(1)/stamps/place: STAMP_WORDS = $$(DONT_USE)
+$(BUILD)/$(1)/stamps/place: private STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/place: $(BUILD)/$(1)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/load.tcl \
     flow/report.tcl flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
@@ -231,7 +235,7 @@ endef
 
 # Stages after placement: $(1) level, $(2) stage, $(3) input database, $(4) output database
 define routed_stage_rules
-$(BUILD)/$(1)/stamps/$(2): STAMP_WORDS = $$(DONT_USE)
+$(BUILD)/$(1)/stamps/$(2): private STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3) flow/$(2).tcl flow/load.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl) \
     flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
@@ -289,7 +293,7 @@ $(eval $(call level_rules,bqu_top,top))
 # A level as a block: the abstract and the timing models come from one rule, each mode's
 # constraints from one of their own. The views of the blocks inside a level count as inputs.
 define views_rules
-$(BUILD)/$(1)/stamps/views: STAMP_WORDS = $$($(1)_ABSTRACT_SOURCE) $$($(1)_SUPPLY_PIN_LAYERS)
+$(BUILD)/$(1)/stamps/views: private STAMP_WORDS = $$($(1)_ABSTRACT_SOURCE) $$($(1)_SUPPLY_PIN_LAYERS)
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/$$($(1)_ABSTRACT_SOURCE).odb flow/views.tcl flow/settings/$(1).tcl \
     $$(sort $$(call sdc_inputs,$(1)) constraints/$(1)/views.sdc) $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
