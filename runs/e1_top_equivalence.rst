@@ -8,7 +8,7 @@ That RTL is the committed RTL with clock gates on the table macros' clocks in
 The proof ran as ``make equivalence-top EQUIVALENCE_AS_PLACED=1`` with ``BUILD`` pointing at the
 copies and ``RTL_FILES`` at the copy of the RTL. The partition stays a black box at the top, so
 each run here checks the top's own logic, the table macros at their pins and the partitions'
-pins. The equivalence jobs, their settings and the tool's own lines are in ``tools/README.rst``
+pins. The equivalence jobs, their settings and the check's own lines are in ``tools/README.rst``
 and ``tools/equivalence_e1.txt``.
 
 Cause
@@ -19,8 +19,8 @@ group) with two-bit pointers, ``p_group`` and ``read_pointer``. Pointer value 3 
 end, which the language leaves undefined, so the RTL reference holds x there. Synthesis picks
 one value for each such read. The check lets the netlist's registers power up in any state, so
 it has to cover a pointer at 3. As long as every x had to be matched for all of its values, no
-netlist could agree there, and the search gave up with no relation between the registers at
-all. The diagnosis of the synthesized netlist named these registers
+netlist could agree there, and the check ended undecided without matching a single register of
+the netlist to the RTL's. The diagnosis of the synthesized netlist named these registers
 (``u_dispatch.table_ren`` fed by ``u_dispatch.p_group`` and the other ``p_*`` registers). The
 scan swap, the inverted chains, the lockup latches, the clock gates and the clock muxes were
 not the cause. The three lockup latches have no partner, and that does not matter while
@@ -55,12 +55,12 @@ Results
    * - T18 synthesized
      - every value
      - none
-     - undecided, no register relation
+     - undecided, registers unmatched
      - 96
    * - T18 synthesized
      - every value
      - three resets, 6 ticks
-     - undecided, budget used up
+     - undecided, time budget spent
      - 874
    * - T18 synthesized
      - don't-care
@@ -80,7 +80,7 @@ Results
    * - Earlier final (21:10 build), without synthesis stages
      - don't-care
      - none
-     - undecided, no register relation
+     - undecided, registers unmatched
      - 576
    * - Synthesized from this branch's RTL (no table clock gates)
      - don't-care
@@ -104,14 +104,10 @@ On the released layout
 
 The clock gates of T18 were taken out of the RTL again (``runs/t18_p8_macro_clock_gates.rst``),
 and T17 and P7 were rebuilt from the committed files. On commit ``6860be4``, ``make
-equivalence-top equivalence-partition equivalence-selftest-top EQUIVALENCE_AS_PLACED=1`` gave
-these lines for T17's final netlist, P7's final netlist and T17's netlist with the inverted
-``func_reset``::
-
-    bqu_top: eqcheck exit 0 after 15 s, job and logs in ...
-    bqu_partition: eqcheck exit 0 after 11 s, job and logs in ...
-    bqu_top: NOT-EQUIVALENT (exit 1)
-    bqu_top: the bad netlist is rejected
+equivalence-top equivalence-partition equivalence-selftest-top EQUIVALENCE_AS_PLACED=1`` proved
+T17's final netlist (15 s) and P7's final netlist (11 s) equal to the RTL, and the equivalence
+check rejected T17's netlist with the inverted ``func_reset``. The targets' lines are in
+``tools/equivalence_e1.txt``.
 
 The dispatch counter's self-test was not run on T17 here; CI runs it.
 
@@ -135,25 +131,25 @@ Self-tests
      - 57 to 72
    * - Top, inverter at ``u_dispatch.p_group[0]``
      - rejected
-     - undecided, no register relation
+     - undecided, registers unmatched
      - 722
    * - The same, three resets held for 6 ticks
      - rejected
-     - undecided, budget used up
+     - undecided, time budget spent
      - 1,030
    * - The same, both designs from the reset (the unchanged netlist passed so in 15 s)
      - rejected
-     - undecided, budget used up
+     - undecided, time budget spent
      - 813
    * - Top, inverter at ``u_dispatch.table_ren[0]`` (probe, no target)
      - rejected
-     - undecided, no register relation
+     - undecided, registers unmatched
      - 663
 
 Both dispatch faults are real differences. With the group counter's low bit inverted the
 counter stays at group 0 while it issues, so the table rows that it reads change, and the
 inverted ``table_ren[0]`` drives a table macro's read enable wrongly in every cycle. The check
-found no trace for either, and ended undecided. Neither changed netlist passed, so the
+found no counterexample for either, and ended undecided. Neither changed netlist passed, so the
 don't-care x did not let a fault through as a pass, but the check is not shown to reject a fault
 in the dispatch either. The counter's case is listed in ``signoff/pending`` as
 ``equivalence_selftest_top_dispatch``, and CI runs its target with a 300 s budget.

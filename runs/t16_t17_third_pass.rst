@@ -111,10 +111,10 @@ denser straps (``runs/ir/README.rst``). The analysis takes the table macros' pow
 Liberty view, 8.3 mW each, where the requirements give 2.0 mW as the estimate for a two-port
 macro; the configuration can add power to a macro but not lower it.
 
-The equivalence proof of the top was run again on T17's final netlist with the three resets
-held low for four ticks and registers that no reset sets left free after it. eqcheck still found
-no relation between the registers and ended undecided after 813 s, so that setting was not kept.
-Without a reset, as CI runs it, the proof on T17's netlist stopped undecided after 769 s.
+The equivalence check of the top was run again on T17's final netlist with the three resets
+held low for four ticks and registers that no reset sets left free after it. It still matched no
+register of the netlist to the RTL's and ended undecided after 813 s, so that setting was not
+kept. Without a reset, as CI runs it, the proof on T17's netlist stopped undecided after 769 s.
 
 Own checks on T17
 -----------------
