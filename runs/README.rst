@@ -344,8 +344,9 @@ Short hashes in the run records name the commit that a run was made on. The work
 and second full passes was gathered into the history as the commits from ``a6ae5e6`` onwards,
 with all its RTL in ``d763725``. The hashes ``4fe3569``, ``6ba8e9a``, ``7b3a705``, ``96d2580``,
 ``abec3b3``, ``c304a90``, ``ce35b9d``, ``d9d4faa``, ``e2db86a`` and ``f7bef8c`` in F1, F2 and R1
-name intermediate states of that work that are not in the history; the records describe what
-each state held where it matters.
+name working states of that work that did not land. Their objects were not kept, so no landed
+commit can be shown to hold the same files. The records call them states, say what each held
+where it matters, and name the landed commit that carries its change where one is known.
 
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and

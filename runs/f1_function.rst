@@ -66,9 +66,9 @@ With the sphere-boundary and past-row frames added to the edges run (``2ea697b``
      - 808 s
 
 Run F2 follows up the survivors. The ring node's commit stuck at 1 is caught by the ring run
-since ``abec3b3``, and the west port stage's drain count, which survived on ``e2db86a``, by the
-workload run since ``96d2580``. These survive the runs on ``96d2580``, with the reasons given in
-F2:
+since state ``abec3b3``, and the west port stage's drain count, which survived on state
+``e2db86a``, by the workload run since state ``96d2580``. These survive the runs on ``96d2580``,
+with the reasons given in F2:
 
 - The partition's query queue lowers its ready one query early, which the flow control
   allows and the workload's figures do not show.
@@ -81,13 +81,19 @@ F2:
   lane valids and reads that reach no output. A reset value of the MBIST pass bits shows only
   for two cycles while ``done`` is low.
 
+The states ``abec3b3``, ``e2db86a``, ``96d2580`` and ``d9d4faa`` were working states that did
+not land in the history. Their objects are not in the repository, so their files can't be
+compared with a landed commit. The changes described here reached the history together in
+``d763725``: the ring run's third commit, the workload's check that each pass takes a point a
+cycle, the port stages and the assertions' reset flag.
+
 Random start states
 -------------------
 
 The sign-off gate-level runs start the netlists, and the RTL around them, from three random states
-and from all ones. On ``d9d4faa`` every run from the second random state except resets_together,
-which turns the design's assertions off until its resets end, stopped at the first core clock edge,
-with the synthesized and with the final netlist:
+and from all ones. On state ``d9d4faa`` every run from the second random state except
+resets_together, which turns the design's assertions off until its resets end, stopped at the
+first core clock edge, with the synthesized and with the final netlist:
 
 .. code-block:: text
 

@@ -4,8 +4,15 @@ F2: coverage and mutant survivors
 The sign-off coverage check runs the twelve bench runs on the RTL and counts lines and branches
 (both arms of each ``if`` and ``?:``, every case item), with each module's instances taken as
 one. Both levels were above the bar of 90% before this work. We ran each level alone with
-``signoff run signoff/LEVEL.toml --only coverage -j 3``. The first runs were on ``6ba8e9a``
-with the west port stage of ``ce35b9d`` not yet committed, and the second on ``e2db86a``.
+``signoff run signoff/LEVEL.toml --only coverage -j 3``. The first runs were on state
+``6ba8e9a`` with the west port stage of state ``ce35b9d`` not yet committed, and the second on
+state ``e2db86a``.
+
+The states named in this record (``6ba8e9a``, ``ce35b9d``, ``e2db86a``, ``96d2580`` and
+``c304a90``) were working states that did not land in the history. Their objects are not in the
+repository, so their files can't be compared with a landed commit. The port stage, the
+workload's pace check, the ring run's third commit and the assertions' reset flag reached the
+history together in ``d763725``.
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +52,14 @@ verdict lines on ``e2db86a`` were these, for the partition and then the top::
 Mutants
 -------
 
-We ran ``signoff run signoff/LEVEL.toml --only mutants -j 3`` on exports of the commits
+We ran ``signoff run signoff/LEVEL.toml --only mutants -j 3`` on exports of the states
 below, one level at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Commit
+     - State
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
      - Time

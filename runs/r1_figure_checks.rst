@@ -56,8 +56,11 @@ Databases
 ---------
 
 R1 ran on the databases below, named by the first 12 digits of the DEF's SHA-256. The checks
-ran as at commit ``7b3a705``, and the testbench and RTL behind the activity are those of commit
-``4fe3569``.
+ran as in state ``7b3a705``, and the testbench and RTL behind the activity are those of state
+``4fe3569``. These, and state ``f7bef8c`` below, were working states that did not land in the
+history. Their objects are not in the repository, so their files can't be compared with a
+landed commit. The figure checks, and the chain trace that passes inverters, first appear in
+the history in ``a847254``.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +170,8 @@ the partition's shortest chain of 2,098, so the test time would be set by the to
 
 The first run of the chain check stopped every partition chain short, because repair had put
 inverters on the scan paths of the ``4_place`` database and the trace only passed buffers. The
-trace now passes inverters too (commit ``f7bef8c``), as the routed partition also needs.
+trace now passes inverters too (state ``f7bef8c``, in the history from ``a847254``), as the
+routed partition also needs.
 
 Power
 -----
@@ -179,7 +183,7 @@ partition's tree this falls to 15.5 mW, and the logic takes 33.4 mW in the query
 
 At the top, 15,719 of the 17,203 registers of the placed netlist have activity (91.4%, below the
 95% that the check asks), because the placed top was synthesized from RTL that the testbench at
-commit ``4fe3569`` does not hold yet (``u_pts_slice.g_skid.g_staged.spare_data_q`` and the
+state ``4fe3569`` does not hold yet (``u_pts_slice.g_skid.g_staged.spare_data_q`` and the
 like). The check therefore fails there, although its figures come out: the top's logic takes
 32.8 mW in the query window and 10.5 mW during MBIST, and the top with four placed partitions
 499.8 mW against 384.4 mW (ratio 0.769). The partitions' outputs at the top are set from their
