@@ -149,3 +149,69 @@ The review also recomputed and found sound the offset table size and per-field w
 interleave, the row ranges at the grid edges, the widths of differences, squares and sums, the three-beat
 list for K = 32, deadlock freedom of the round-robin merge, the SRAM read path, the port budgets with
 registers at the channel mouths, the macro hold buffers, the scan chain lengths and the March C- length.
+
+Review of the revisions after the first full pass
+-------------------------------------------------
+
+The plan was read again against the requirements once the first full pass had revised it. That
+review numbers its findings from 14, apart from cases 14 to 19 above, and the table keeps its
+numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 14
+     - A full frame of 4,096 points with a centroid beside the last occupied cell. Every row after
+       that cell starts at slot 4,096, which a 12-bit start wraps to 0, so the walker takes an empty
+       row for the whole frame and returns its hits again.
+     - serious
+     - The start is 13 bits wide, and a row whose end is not above its start is empty. The design
+       already worked this way (case 14 above), and only the plan's formats table still showed 12
+       bits.
+     - edges, second frame. Its 4,096 points all lie at z of 8 or less, so the last occupied cell
+       is (15, 15, 8) and every row from z = 9 on starts at 4,096. Six of its ten centroids, one of
+       them in that cell, read two to nine such rows, and the testbench compares every result with
+       the model's.
+   * - 15
+     - The limits added the specification's macro estimate to each macro's Liberty power, so a
+       256x64 macro counted 4.04 + 3.0 mW and a table macro 8.08 + 2.0 mW (Liberty's internal
+       power in the sign-off power of runs P7 and T17). A grid that met the drop limit at the
+       specification's macro powers still failed at these, so no grid could pass.
+     - serious
+     - The limits charge Liberty power alone, with every macro clock running. That is above the
+       specification's 3.0 and 2.0 mW, so a drop that passes sign-off also meets the
+       specification's.
+     - ir in the whole sign-off at both levels (not yet run with these limits)
+   * - 16
+     - Clock gates on the SRAM macros lower no figure that the specification asks for. At the
+       specification's powers a macro counts the same gated or not, and MBIST opens every gate.
+     - minor
+     - The macro clocks stay ungated, and the gates tried in run T18 were taken out again.
+     - Sign-off power at both levels, runs P7 and T17, built with ungated macro clocks
+   * - 17
+     - The MBIST power case repeated the query case. Both took the logic's power from the query
+       window, where the MBIST engines are idle.
+     - minor
+     - MBIST logic power comes from an MBIST simulation and is shown below the query window's at
+       each level.
+     - ``make figures-power-partition`` and ``figures-power-top``. The timer sets the RTL
+       testbench's activity on the final netlist at the typical corner, once for the workload's
+       query window and once from partition 0's first MBIST request to its done in the
+       mbist_pass run. Every macro is charged 3.0 or 2.0 mW in both, and the check fails unless
+       the MBIST total is below the query window's (P7 0.67, T17 0.85).
+   * - 18
+     - A clock gate wrapper on ICGx1 for the SRAM macros.
+     - minor
+     - None needed, void with finding 16.
+     - No test. Both SRAM wrappers take the macro clock straight from ``clk``.
+   * - 19
+     - The merge change
+     -
+     - Entered with the change.
+     -
