@@ -37,7 +37,7 @@ step table_interleave python3 checks/table_interleave.py
 
 # Sign-off function groups at both levels
 for level in bqu_partition bqu_top; do
-  step "function_${level}" signoff run "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/ci/function_${level}"
+  step "function_${level}" signoff run "signoff/${level}.toml" --only lock,design,bench,coverage,mutants --out "build/ci/function_${level}"
 done
 
 # Flow at full size to GDS, then the early constraint check on what it placed
