@@ -107,11 +107,23 @@ flat_env = TOP_NETLIST=$(BUILD)/bqu_top/6_final.v PARTITION_NETLIST=$(BUILD)/bqu
   TOP_SPEF=$(BUILD)/bqu_top/6_final.spef PARTITION_SPEF=$(BUILD)/bqu_partition/6_final.spef \
   MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib"
 
-# $(1) SDC, $(2) output folder; prints both corners' lines and fails if either fails
+# The top's own reference registers for the port budgets, from the top with the partitions'
+# timing views at every corner: $(1) SDC, $(2) output folder
+define run_flat_references
+	$(flat_env) CORNERS="slow typical fast" LIBS_slow="$(SLOW_LIBS)" LIBS_typical="$(TYPICAL_LIBS)" \
+	  LIBS_fast="$(FAST_LIBS)" $(foreach corner,slow typical fast,PARTITION_LIB_$(corner)=$(PARTITION_VIEWS)/bqu_partition_$(corner).lib) \
+	  SDC=$(1) REFERENCES=$(2)/references.txt \
+	  $(LAYOUT_TOOL) -threads 4 -no_splash -exit checks/flat_references.tcl > $(2)/references.log 2>&1; \
+	status=$$?; grep -h -e '^pass' -e '^FAIL' -e '^references' -e rror $(2)/references.log; \
+	grep -q '^references PASS' $(2)/references.log && [ $$status -eq 0 ]
+endef
+
+# $(1) SDC, $(2) output folder, $(3) reference file; prints both corners' lines and fails if
+# either fails
 define run_flat
 	status=0; for corner in slow fast; do \
 	  $(flat_env) CORNER=$$corner LIBS="$$([ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" \
-	  SDC=$(1) REPORT=$(2)/flat_$$corner.txt \
+	  SDC=$(1) REPORT=$(2)/flat_$$corner.txt REFERENCES=$(3) \
 	  $(LAYOUT_TOOL) -threads 4 -no_splash -exit checks/flat_timing.tcl > $(2)/flat_$$corner.log 2>&1 || status=1; \
 	  grep -h -e '^pass' -e '^FAIL' -e '^flat' -e rror $(2)/flat_$$corner.log; \
 	  grep -q "^flat $$corner " $(2)/flat_$$corner.log || { echo "FAIL flat_$$corner   no verdict"; status=1; }; \
@@ -119,17 +131,29 @@ define run_flat
 endef
 
 .PHONY: flat-timing flat-timing-selftest
-flat-timing: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
+flat-timing: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb $(PARTITION_LIBS)
 	@mkdir -p $(FLAT_DIR)
-	@$(call run_flat,constraints/bqu_top/func.sdc,$(FLAT_DIR))
+	@$(call run_flat_references,constraints/bqu_top/func.sdc,$(FLAT_DIR))
+	@$(call run_flat,constraints/bqu_top/func.sdc,$(FLAT_DIR),$(FLAT_DIR)/references.txt)
 
 # The check must fail at both corners when the constraints take 420 ps more of setup and of
-# hold uncertainty
-flat-timing-selftest: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb
-	@mkdir -p $(FLAT_DIR)/selftest
-	cp constraints/bqu_top/*.sdc $(FLAT_DIR)/selftest/
-	echo 'set_clock_uncertainty -setup 420 [get_clocks clk_core]' >> $(FLAT_DIR)/selftest/func.sdc
-	echo 'set_clock_uncertainty -hold 420 [get_clocks clk_core]' >> $(FLAT_DIR)/selftest/func.sdc
-	-@$(call run_flat,$(FLAT_DIR)/selftest/func.sdc,$(FLAT_DIR)/selftest)
-	@grep -q '^FAIL flat_setup' $(FLAT_DIR)/selftest/flat_slow.log && grep -q '^FAIL flat_hold' $(FLAT_DIR)/selftest/flat_fast.log \
-	  && echo "flat-timing-selftest PASS (the tightened constraints fail at both corners)"
+# hold uncertainty, on a reference list whose clk_core register lies inside a partition, and
+# with no reference list at all
+FLAT_SELFTEST_DIR = $(FLAT_DIR)/selftest
+flat-timing-selftest: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_final.odb $(PARTITION_LIBS)
+	@mkdir -p $(FLAT_SELFTEST_DIR)/uncertainty $(FLAT_SELFTEST_DIR)/partition_reference $(FLAT_SELFTEST_DIR)/no_references
+	@$(call run_flat_references,constraints/bqu_top/func.sdc,$(FLAT_SELFTEST_DIR))
+	cp constraints/bqu_top/*.sdc $(FLAT_SELFTEST_DIR)/uncertainty/
+	echo 'set_clock_uncertainty -setup 420 [get_clocks clk_core]' >> $(FLAT_SELFTEST_DIR)/uncertainty/func.sdc
+	echo 'set_clock_uncertainty -hold 420 [get_clocks clk_core]' >> $(FLAT_SELFTEST_DIR)/uncertainty/func.sdc
+	-@$(call run_flat,$(FLAT_SELFTEST_DIR)/uncertainty/func.sdc,$(FLAT_SELFTEST_DIR)/uncertainty,$(FLAT_SELFTEST_DIR)/references.txt)
+	grep -q '^FAIL flat_setup' $(FLAT_SELFTEST_DIR)/uncertainty/flat_slow.log
+	grep -q '^FAIL flat_hold' $(FLAT_SELFTEST_DIR)/uncertainty/flat_fast.log
+	register=$$(awk '$$2 ~ /_DFF_P_$$/ { sub(/^\\/, "", $$2); print "u_part1/" $$2 "/CLK"; exit }' $(BUILD)/bqu_partition/6_final.v); \
+	awk -v register="$$register" '$$1 == "clk_core" { $$2 = register } { print }' $(FLAT_SELFTEST_DIR)/references.txt \
+	  > $(FLAT_SELFTEST_DIR)/partition_reference/references.txt
+	-@$(call run_flat,constraints/bqu_top/func.sdc,$(FLAT_SELFTEST_DIR)/partition_reference,$(FLAT_SELFTEST_DIR)/partition_reference/references.txt)
+	grep -q '^FAIL reference_clk_core' $(FLAT_SELFTEST_DIR)/partition_reference/flat_slow.log
+	-@$(call run_flat,constraints/bqu_top/func.sdc,$(FLAT_SELFTEST_DIR)/no_references,$(FLAT_SELFTEST_DIR)/no_references/references.txt)
+	grep -q '^FAIL references' $(FLAT_SELFTEST_DIR)/no_references/flat_slow.log
+	@echo "flat-timing-selftest PASS (tightened constraints, a partition register as reference and no reference list each fail)"
