@@ -28,10 +28,28 @@ bqu_partition_func_CLOCKS := clk_core
 bqu_partition_shift_CLOCKS := scan_clk
 bqu_top_func_CLOCKS := clk_core clk_ring tck
 bqu_top_shift_CLOCKS := scan_clk tck
-SKEW_TARGET_PS ?= 50
+# Setup skew between a launching and a capturing register, from the boundary hop's budget
+# (design specification, Clocks and resets)
+SKEW_TARGET_PS ?= 205
 clock_env = MODE=$(2) MODE_SDC=$(abspath constraints/$(1)/$(2).sdc) CLOCKS="$($(1)_$(2)_CLOCKS)" \
   TIMING_LIBS="$(call figure_timing_libs,$(1))" SKEW_TARGET_PS=$(SKEW_TARGET_PS) \
   $(if $(wildcard $(BUILD)/$(1)/$(STAGE).spef),SPEF=$(abspath $(BUILD)/$(1)/$(STAGE).spef))
+
+# The top's skew on the flat design, as the flat timing check builds it, at the slow corner:
+# $(1) mode, $(2) run name, $(3) constraints of the flat session. The top alone sees only the
+# partitions' clock pins, not their registers.
+flat_clocks_log = $(call figure_log,bqu_top,$(2))
+define flat_clock_run
+{ mkdir -p $(FIGURES_DIR)/$(2); \
+  $(call run_flat_references,constraints/bqu_top/$(1).sdc,$(FIGURES_DIR)/$(2)) \
+  || { echo "FAIL references   no reference registers in mode $(1) ($(FIGURES_DIR)/$(2)/references.log)"; false; } && \
+  { $(flat_env) LEVEL=bqu_top FLAT=1 MODE=$(1) CLOCKS="$(bqu_top_$(1)_CLOCKS)" SKEW_TARGET_PS=$(SKEW_TARGET_PS) \
+    FIGURES=$(FIGURES_DIR)/bqu_top_$(2).txt CORNER=slow LIBS="$(SLOW_LIBS)" \
+    SDC=$(3) REFERENCES=$(FIGURES_DIR)/$(2)/references.txt \
+    $(LAYOUT_TOOL) -threads 4 -no_splash -exit checks/figures/clocks.tcl > $(flat_clocks_log) 2>&1; \
+  status=$$?; grep -h -e '^pass' -e '^FAIL' -e '^clocks ' -e 'rror' $(flat_clocks_log); \
+  grep -q '^clocks bqu_top PASS' $(flat_clocks_log) && [ $$status -eq 0 ]; }; }
+endef
 
 # Utilization is the scan-inserted netlist's, so it is judged on the floorplan; the stage's own
 # cell density is printed beside it
@@ -56,6 +74,7 @@ figures-clocks-$(2):
 	@mkdir -p $$(FIGURES_DIR); failed=0; \
 	$$(call figure_run,$(1),clocks,$$(call figure_def,$(1),$$(STAGE)),clocks_func,$$(call clock_env,$(1),func)) || failed=1; \
 	$$(call figure_run,$(1),clocks,$$(call figure_def,$(1),$$(STAGE)),clocks_shift,$$(call clock_env,$(1),shift)) || failed=1; \
+	$$(if $$(filter bqu_top,$(1)),$$(foreach mode,func shift,$$(call flat_clock_run,$$(mode),clocks_flat_$$(mode),constraints/bqu_top/$$(mode).sdc) || failed=1;)) \
 	exit $$$$failed
 
 # Every check of the level, each to its verdict, then a count
@@ -133,7 +152,8 @@ figures-power-partition figures-power-top: figures-power-%:
 # Each check on a doctored input must fail on the item that the doctoring breaks: the north
 # partitions 10 um further north, the partition's die 20% wider, every RVT cell swapped for its
 # SLVT twin, 10,000 extra buffers named hold*, one scan input cut from its chain, a skew target
-# below zero, and the two activity windows swapped
+# below zero, 250 ps more on the root buffer of u_part1's clock tree in the flat design, and the
+# two activity windows swapped
 FIGURES_SELFTEST_DIR = $(FIGURES_DIR)/selftest
 figure_expect_fail = ! $(call figure_run,$(1),$(2),$(3),selftest_$(4),$(5)) && grep -q '^FAIL $(6)' $(call figure_log,$(1),selftest_$(4))
 
@@ -157,7 +177,13 @@ figures-selftest:
 	  $(call figure_def,bqu_partition,$(STAGE)) > $(FIGURES_SELFTEST_DIR)/chain.def
 	@$(call figure_expect_fail,bqu_partition,chains,$(FIGURES_SELFTEST_DIR)/chain.def,chains,,chain)
 	@$(call figure_expect_fail,bqu_partition,clocks,$(call figure_def,bqu_partition,$(STAGE)),clocks,\
-	  $(call clock_env,bqu_partition,func) SKEW_TARGET_PS=-1,clk_core)
+	  $(call clock_env,bqu_partition,func) SKEW_TARGET_PS=-1,clk_core_skew)
+	mkdir -p $(FIGURES_SELFTEST_DIR)/late_partition
+	cp constraints/bqu_top/*.sdc $(FIGURES_SELFTEST_DIR)/late_partition/
+	echo 'set_assigned_delay -cell -from [get_pins u_part1/clkbuf_0_clk_core/A] -to [get_pins u_part1/clkbuf_0_clk_core/Y] 250' \
+	  >> $(FIGURES_SELFTEST_DIR)/late_partition/func.sdc
+	@! $(call flat_clock_run,func,selftest_clocks_flat,$(FIGURES_SELFTEST_DIR)/late_partition/func.sdc) \
+	  && grep -q '^FAIL clk_core_skew' $(call figure_log,bqu_top,selftest_clocks_flat)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(POWER_DIR)/bqu_partition_query.activity
 	@$(call figure_expect_fail,bqu_partition,power,$(call figure_def,bqu_partition,$(STAGE)),power,\
 	  $(call power_env,bqu_partition) QUERY_ACTIVITY=$(POWER_DIR)/bqu_partition_mbist.activity \
