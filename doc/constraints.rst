@@ -112,8 +112,17 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers, by the ``at_mean_arrival`` procedure of
 the sign-off tools. Before the clock tree it gives the clock alone. After it, the layout sources the SDC
-again with ``::clock_tree_built`` set, and the procedure adds a reference pin. Every input is driven by
-``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum delays are 0 throughout.
+again with ``::clock_tree_built`` set, and the procedure adds a reference pin, the register nearest the
+mean. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. Minimum delays are 0
+throughout.
+
+At the top the partitions are timing views, so the mean is taken over the top's own registers. In the
+flat design of the top and its four partitions the same procedure would also take in every partition
+register, which are clocked later, and pick a reference inside a partition. The flat timing check
+therefore takes the reference registers from a session of the top with the partitions' timing views
+(``checks/flat_references.tcl``), and checks that each is clocked flat within 1 ps of its latency there.
+On T17 with P7 these are ``u_res_slice.g_pair.head_data_q[239]`` for ``clk_core`` (371.3 ps at the slow
+corner), ``u_ring.current_radius[9]`` for ``clk_ring`` and ``u_tap.status_pass[53]`` for ``tck``.
 
 .. list-table:: Top ports
    :header-rows: 1

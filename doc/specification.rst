@@ -531,6 +531,32 @@ give a short pulse on either root, so the state in ``clk_core`` and ``clk_ring``
 mode is entered or left. Scan loads that state anyway. After test mode is left, both resets must be applied
 before functional use.
 
+Clock skew
+~~~~~~~~~~
+
+The top's tree reaches each partition's ``clk_core`` pin well before its own registers, because
+the partition's own tree takes about as long again to reach the partition's registers. The skew
+that matters is therefore the one between the launching and the capturing register of a timed path, with the
+partition's internal latency included, and it is measured on the flat design of the top and its
+four partitions.
+
+The bound comes from the boundary hop, the one path that two trees share. Its top side has 400 ps
+outside the partition (timing constraints, section Partition budgets), of which clock to output (65 ps),
+the channel wire with two buffers (120 ps) and the 5% derate (10 ps) take 195 ps. That leaves
+205 ps for skew between the launching register in the spine and the partition's mean clock
+arrival. The budget planned 50 ps of it and keeps the other 155 ps as margin. The output hop is
+the mirror case, with the channel, the top register's setup and the uncertainty outside, and leaves
+more. Setup skew, where the launching register is clocked later than the capturing one, must stay
+within 205 ps on every timed path. Paths inside one level are closed by that level's own timing,
+and the bound applies to them as well, so that no two trees in the hierarchy drift further apart
+than the boundary can take.
+
+Hold skew has no bound of its own in the budgets. With minimum delays of 0 and the register's
+29 ps of clock to output at FF against 9 to 13 ps of hold time and 8 ps of uncertainty, a hop
+absorbs only about 8 ps before hold buffers are needed. The hold buffers have their own limit
+(under 7% of cell area), and hold itself is met by the flat timing at the fast corner, so the
+hold skew is reported but not judged.
+
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 

@@ -350,7 +350,9 @@ each state held where it matters.
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
 ``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
-``r1_figure_checks.rst`` and the top's equivalence proof in ``e1_top_equivalence.rst``.
+``r1_figure_checks.rst``, the top's equivalence proof in ``e1_top_equivalence.rst``, and flat
+timing with the top's own port references and clock skew across the hierarchy in
+``c1_flat_timing_and_skew.rst``.
 
 RTL freeze
 ----------
