@@ -687,12 +687,21 @@ two levels add, and the budget is split 1.6% for the top (bumps to the partition
 inside a partition (its pins to its cells). The top gets the larger share because its grid carries every
 partition's current. At the typical 0.7 V supply these are 11.2 mV and 5.6 mV.
 
-Sign-off power charges 3.0 mW to every 256x64 macro and 2.0 mW to every 128x64 two-port macro, as in
-MBIST, which is 48 mW of macros in each partition, 16 mW at the top and 208 mW in all. The logic's
-activity is taken from the steady query phase of the workload run, between its ``FIGURE query_start_ns``
-and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is only about a third of
-a frame. The MBIST run's power is measured as well and must come out lower. Neither figure has been made
-yet.
+The power estimates of the requirements are 3.0 mW for a 256x64 macro and 2.0 mW for a 128x64
+two-port macro. Sign-off power charges each macro its Liberty power alone, with every macro clock
+running. The kit's macro views charge about 1.345 pJ a clock edge, which at 1.5 GHz is 4.04 mW for a
+256x64 macro and 8.07 mW for a table macro, both above the estimates, so the sign-off figure bounds
+the requirements' figure from above. The macro clocks stay ungated. A gated macro would fall below
+its estimate in the query window, but MBIST opens every gate, so the all-macro load would not fall
+(run record of T18 and P8). Until the first full pass the limits also added the estimates on top of
+the Liberty power, which counted every macro twice, 208 mW too much in all.
+
+The logic's activity is taken from the steady query phase of the workload run, between its ``FIGURE
+query_start_ns`` and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is
+only about a third of a frame. The all-macro MBIST load charges the macros the same power as the
+query load, so the MBIST case is covered once the MBIST run's logic power, taken from the MBIST
+simulation, is below the query window's at each level (``make figures-power-partition`` and
+``make figures-power-top``).
 
 The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
 and VSS, and each partition under about 10.
