@@ -98,6 +98,16 @@ module bqu_dispatch (
   logic            p_load;
   logic [1:0]      issue_entry;
 
+  // Rows of the current group, one for each dz
+  logic [2:0]      group_row_valid;
+  logic [2:0]      group_start_needed;
+  logic [2:0][2:0] group_start_macro;
+  logic [2:0][6:0] group_start_addr;
+  logic [2:0][1:0] group_start_field;
+  logic [2:0][2:0] group_end_macro;
+  logic [2:0][6:0] group_end_addr;
+  logic [2:0][1:0] group_end_field;
+
   // Read requests of the current group: index 2j + 0 is the start read of row dz = j - 1,
   // 2j + 1 its end read
   logic [5:0]      request_valid;
@@ -149,6 +159,9 @@ module bqu_dispatch (
   logic [1:0]              entries_used;
   logic                    credit;
   logic                    allocate;
+  logic                    head_complete;
+  logic [63:0]             head_data;
+  logic [8:0][25:0]        head_rows;
 
   // Deal
   logic [1:0]              deal_target;
@@ -348,19 +361,43 @@ module bqu_dispatch (
 
   assign issue_entry = p_group == 2'd0 ? write_pointer : p_entry;
 
-  // Read requests of group p_group (dy = p_group - 1)
+  // Read requests of group p_group (dy = p_group - 1). The group counter never holds 3. Its
+  // high bit alone selects group 2, so that a counter at 3 reads group 2 and every read of the
+  // plan stays inside its nine rows.
   always_comb begin
-    int row;
     for (int j = 0; j < 3; j++) begin
-      row = 3 * j + int'(p_group);
-      request_valid[2 * j]     = p_row_valid[row] && p_start_needed[row];
-      request_macro[2 * j]     = p_start_macro[row];
-      request_addr[2 * j]      = p_start_addr[row];
-      request_field[2 * j]     = p_start_field[row];
-      request_valid[2 * j + 1] = p_row_valid[row];
-      request_macro[2 * j + 1] = p_end_macro[row];
-      request_addr[2 * j + 1]  = p_end_addr[row];
-      request_field[2 * j + 1] = p_end_field[row];
+      if (p_group[1]) begin
+        group_row_valid[j]    = p_row_valid[3 * j + 2];
+        group_start_needed[j] = p_start_needed[3 * j + 2];
+        group_start_macro[j]  = p_start_macro[3 * j + 2];
+        group_start_addr[j]   = p_start_addr[3 * j + 2];
+        group_start_field[j]  = p_start_field[3 * j + 2];
+        group_end_macro[j]    = p_end_macro[3 * j + 2];
+        group_end_addr[j]     = p_end_addr[3 * j + 2];
+        group_end_field[j]    = p_end_field[3 * j + 2];
+      end else begin
+        group_row_valid[j]    = p_row_valid[3 * j + int'(p_group[0])];
+        group_start_needed[j] = p_start_needed[3 * j + int'(p_group[0])];
+        group_start_macro[j]  = p_start_macro[3 * j + int'(p_group[0])];
+        group_start_addr[j]   = p_start_addr[3 * j + int'(p_group[0])];
+        group_start_field[j]  = p_start_field[3 * j + int'(p_group[0])];
+        group_end_macro[j]    = p_end_macro[3 * j + int'(p_group[0])];
+        group_end_addr[j]     = p_end_addr[3 * j + int'(p_group[0])];
+        group_end_field[j]    = p_end_field[3 * j + int'(p_group[0])];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      request_valid[2 * j]     = group_row_valid[j] && group_start_needed[j];
+      request_macro[2 * j]     = group_start_macro[j];
+      request_addr[2 * j]      = group_start_addr[j];
+      request_field[2 * j]     = group_start_field[j];
+      request_valid[2 * j + 1] = group_row_valid[j];
+      request_macro[2 * j + 1] = group_end_macro[j];
+      request_addr[2 * j + 1]  = group_end_addr[j];
+      request_field[2 * j + 1] = group_end_field[j];
     end
   end
 
@@ -408,10 +445,8 @@ module bqu_dispatch (
   always_ff @(posedge clk) begin
     r1_group <= p_group;
     r1_entry <= issue_entry;
-    for (int j = 0; j < 3; j++) begin
-      r1_row_valid[j]    <= p_row_valid[3 * j + int'(p_group)];
-      r1_start_needed[j] <= p_start_needed[3 * j + int'(p_group)];
-    end
+    r1_row_valid    <= group_row_valid;
+    r1_start_needed <= group_start_needed;
     r1_macro        <= request_macro;
     r1_field        <= request_field;
     r2_group        <= r1_group;
@@ -507,8 +542,14 @@ module bqu_dispatch (
     end
   end
 
+  // Head of the queue. The read pointer wraps at 2, and a pointer at 3 reads entry 2, so that
+  // the head is defined for every pointer value.
+  assign head_complete = read_pointer[1] ? entry_complete[2] : entry_complete[read_pointer[0]];
+  assign head_data     = read_pointer[1] ? entry_data[2] : entry_data[read_pointer[0]];
+  assign head_rows     = read_pointer[1] ? entry_rows[2] : entry_rows[read_pointer[0]];
+
   // Deal, in order, to the next partition when its registered ready is high
-  assign deal = entry_complete[read_pointer] && ready_copy[deal_target];
+  assign deal = head_complete && ready_copy[deal_target];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -529,7 +570,7 @@ module bqu_dispatch (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (deal && deal_target == 2'(p)) begin
-        part_qry_data[p] <= {entry_rows[read_pointer], frame_error, entry_data[read_pointer]};
+        part_qry_data[p] <= {head_rows, frame_error, head_data};
       end
     end
   end
