@@ -333,6 +333,16 @@ router's fault count.
      - n/a
      - n/a
      - ``e1_top_equivalence.rst``
+   * - E2
+     - ``bqu_top``
+     - dispatch reads defined at pointer 3; GDS, proved with every x free
+     - +3.6
+     - 0
+     - +5.2
+     - not recorded
+     - 38
+     - 11,978
+     - ``e2_dispatch_x.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
 the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. T18, P8
@@ -350,7 +360,8 @@ each state held where it matters.
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
 ``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
-``r1_figure_checks.rst`` and the top's equivalence proof in ``e1_top_equivalence.rst``.
+``r1_figure_checks.rst`` and the top's equivalence proof in ``e1_top_equivalence.rst`` and
+``e2_dispatch_x.rst``.
 
 RTL freeze
 ----------
