@@ -12,11 +12,9 @@ bqu_top_CLOCKS := clk_core clk_ring tck scan_clk
 bqu_top_HELD   := scan_en: 0
 bqu_top_RESET  :=
 
-# The dispatch's reads stay inside its tables, and the top proves with every x free
-# (bqu_top_GOLDEN_X=free on the make line). The top keeps dont_care until the dispatch
-# self-test below is rejected, which it is not yet. The partition proves with every x free.
+# Both levels prove with every x free: the dispatch's reads stay inside its tables (run E2)
 bqu_partition_GOLDEN_X := free
-bqu_top_GOLDEN_X       := dont_care
+bqu_top_GOLDEN_X       := free
 
 SCAN_OUTPUTS := scan_out
 
