@@ -116,9 +116,9 @@ check's traces, and without a reset the reference's phase, plan and queue regist
 unknown. The inverted ``func_reset`` is different, because the reset inputs force the
 reference's reset within a few cycles.
 
-So ``golden_x`` at the top is still ``dont_care`` in ``tools/equivalence.mk``, and
-``equivalence_selftest_top_dispatch`` stays listed in ``signoff/pending`` with this reason. The
-top's proof passes with every x free when ``bqu_top_GOLDEN_X=free`` is given on the make line.
+The top's proof passes with every x free, so the top now runs with every x free, as the
+partition does, and ``equivalence_selftest_top_dispatch`` stays listed in ``signoff/pending``
+with this reason.
 
 Not checked
 -----------
