@@ -35,7 +35,7 @@ module bqu_partition #(
 );
 
   localparam int LANE_BITS      = $clog2(LANES);
-  localparam int RESULT_DEPTH   = 8;
+  localparam int RESULT_DEPTH   = 10;
   localparam int CONTROL_STAGES = 9;
   localparam int CONTROL_WIDTH  = 1 + 1 + 16 + 1 + 2;
 

@@ -2,11 +2,10 @@
 // are read in the order queries were dealt (0, 1, 2, 3, 0, ...), a whole packet at a time,
 // so results leave in query order. A packet is started only once all its beats are queued,
 // because a partition can pause inside a packet and res_tvalid must not drop there.
-// A queue keeps its partition's ready high only while it has room for six beats more than
-// it has received, which covers the beats still in flight over the two register stages
-// each way. Twelve beats leave that ready high in steady state.
+// A queue holds only what the credit loop to its partition needs for one beat a cycle, five
+// beats, and the slack for the query order stays in the partitions' own result queues.
 module bqu_result_merge #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 5
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -41,6 +40,7 @@ module bqu_result_merge #(
   logic [3:0][CW-1:0]  count;
   logic [3:0][CW-1:0]  count_next;
   logic [3:0][CW-1:0]  received_next;
+  logic [3:0]          ready_sent;
   logic [3:0]          pop;
   logic [3:0][CW-1:0]  packets;
   logic [3:0]          packet_start;
@@ -87,16 +87,21 @@ module bqu_result_merge #(
     end
   end
 
+  // A ready reaches the partition's send a cycle after it leaves here, so the partition can
+  // still send on this ready and on the one before it. Both count against the room, and the
+  // new ready is raised only if its own beat fits as well.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer  <= '0;
       read_pointer   <= '0;
       count          <= '0;
       part_res_ready <= '0;
+      ready_sent     <= '0;
     end else begin
+      ready_sent <= part_res_ready;
       for (int p = 0; p < 4; p++) begin
         count[p]          <= count_next[p];
-        part_res_ready[p] <= (int'(received_next[p]) + 6) <= DEPTH;
+        part_res_ready[p] <= int'(received_next[p]) + int'(part_res_ready[p]) + int'(ready_sent[p]) < DEPTH;
         if (pin_valid[p]) begin
           write_pointer[p] <= int'(write_pointer[p]) == DEPTH - 1 ? '0 : write_pointer[p] + 1'b1;
         end
@@ -117,11 +122,21 @@ module bqu_result_merge #(
     end
   end
 
+  // Head of the turn's queue. A pointer past the last entry selects entry 0, so the read
+  // holds no x.
+  always_comb begin
+    head = storage[turn][0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (int'(read_pointer[turn]) == e) begin
+        head = storage[turn][e];
+      end
+    end
+  end
+
   // Packet order. The head beat leaves through a plain output register, loaded every
   // cycle, which keeps the wide queue read mux apart from the bus to the east slice and
   // gives that bus a cycle of its own across the channel. The beat can't be held there,
   // so a beat is sent only on the slice's ready, which allows for the one in flight.
-  assign head      = storage[turn][read_pointer[turn]];
   assign available = in_packet || packets[turn] != '0;
   assign load      = available && out_ready;
 

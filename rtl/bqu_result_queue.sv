@@ -31,6 +31,7 @@ module bqu_result_queue #(
   logic [1:0]           beats;
   logic [256:0]         storage [DEPTH];
   logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W:0]   write_end;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   stored_count;
   logic                 stored_any;
@@ -49,6 +50,9 @@ module bqu_result_queue #(
   assign stored_beats = beats - 2'(bypass);
   assign send         = send_enable && (stored_any || list_done);
 
+  // Pointers wrap at DEPTH, which need not be a power of two
+  assign write_end = (POINTER_W+1)'(write_pointer) + (POINTER_W+1)'(stored_beats);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -57,10 +61,10 @@ module bqu_result_queue #(
       release_count <= '0;
     end else begin
       if (list_done) begin
-        write_pointer <= write_pointer + POINTER_W'(stored_beats);
+        write_pointer <= POINTER_W'(int'(write_end) >= DEPTH ? int'(write_end) - DEPTH : int'(write_end));
       end
       if (send && !bypass) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= int'(read_pointer) == DEPTH - 1 ? '0 : read_pointer + 1'b1;
       end
       stored_count  <= stored_count + (list_done ? COUNT_W'(stored_beats) : '0) - COUNT_W'(send && !bypass);
       release_count <= (list_done ? list_reserve - beats : 2'd0) + 2'(send);
@@ -75,7 +79,7 @@ module bqu_result_queue #(
     logic                 entry_clk;
     logic [256:0]         entry_q;
 
-    assign offset = POINTER_W'(e) - write_pointer;
+    assign offset = POINTER_W'(e >= int'(write_pointer) ? e - int'(write_pointer) : e + DEPTH - int'(write_pointer));
     assign index  = offset[1:0] + 2'(bypass);
     assign write  = list_done && offset < POINTER_W'(stored_beats);
 
@@ -93,8 +97,20 @@ module bqu_result_queue #(
     assign storage[e] = entry_q;
   end
 
-  assign head_data = stored_any ? storage[read_pointer][255:0] : beat[0];
-  assign head_last = stored_any ? storage[read_pointer][256] : beats == 2'd1;
+  // Head entry. A pointer past the last entry selects entry 0, so the read holds no x.
+  logic [256:0] stored_head;
+
+  always_comb begin
+    stored_head = storage[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (int'(read_pointer) == e) begin
+        stored_head = storage[e];
+      end
+    end
+  end
+
+  assign head_data = stored_any ? stored_head[255:0] : beat[0];
+  assign head_last = stored_any ? stored_head[256] : beats == 2'd1;
 
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
