@@ -122,13 +122,13 @@ module bqu_result_merge #(
     end
   end
 
-  // Head of the turn's queue. A pointer past the last entry selects entry 0, so the read
-  // holds no x.
+  // Head of the turn's queue, one AND-OR over every entry of the four queues. A pointer past
+  // the last entry reads 0, so the read holds no x.
   always_comb begin
-    head = storage[turn][0];
-    for (int e = 1; e < DEPTH; e++) begin
-      if (int'(read_pointer[turn]) == e) begin
-        head = storage[turn][e];
+    head = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        head |= {257{turn == 2'(p) && int'(read_pointer[p]) == e}} & storage[p][e];
       end
     end
   end
