@@ -98,7 +98,7 @@ POWER_BENCH = $(POWER_DIR)/obj_dir/Vbqu_power_bench
 FIGURES_TYPICAL_LIBS := $(call corner_libs,TT)
 bqu_partition_POWER_SCOPE := bqu_power_bench.bench.dut.u_part0
 bqu_top_POWER_SCOPE := bqu_power_bench.bench.dut
-bqu_top_POWER_COPIES := --copy bqu_power_bench.g_merge_copy.word=u_merge.storage:8 \
+bqu_top_POWER_COPIES := --copy bqu_power_bench.g_merge_copy.word=u_merge.storage:5 \
   $(foreach part,0 1 2 3,--block u_part$(part))
 
 $(POWER_BENCH): $(BENCH_DEPENDS) checks/figures/power_bench.sv

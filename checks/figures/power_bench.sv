@@ -6,11 +6,11 @@ module bqu_power_bench;
   bqu_tb bench ();
 
   // The simulator's SAIF leaves out arrays of more than one unpacked dimension and plain copies
-  // of them, so the result merge's storage (four partitions of eight words) is traced through
+  // of them, so the result merge's storage (four partitions of five words) is traced through
   // one public word a generate block
-  for (genvar index = 0; index < 32; index++) begin : g_merge_copy
+  for (genvar index = 0; index < 20; index++) begin : g_merge_copy
     logic [256:0] word /*verilator public_flat_rd*/;
-    assign word = bench.dut.u_merge.storage[index / 8][index % 8];
+    assign word = bench.dut.u_merge.storage[index / 5][index % 5];
   end
 
   real from_ns;
