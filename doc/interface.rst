@@ -498,5 +498,8 @@ its start as empty. Start and end are both 13 bits because a full frame's last r
 
 Both ``qry_valid``/``qry_ready`` and ``res_valid``/``res_ready`` run across two register stages each way,
 so ready is a flow-control level rather than a per-beat handshake. A beat is sent in every cycle in which
-valid is high. The sender may raise valid only in cycles in which its registered copy of ready is high,
-and the receiver raises ready only while it has room for at least 6 more beats than it has received.
+valid is high. The sender may raise valid only in cycles in which its registered copy of ready is high.
+The receiver raises ready only while it has room for the beats it has received and for one beat on each
+ready that the sender may still act on. The partition's query queue keeps room for at least 6 more
+queries than it has received. The merge counts as received the beats in its queue and the one at its pins,
+and raises ``res_ready`` only while these, its two previous readies and the new one fit in its queue.

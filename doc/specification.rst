@@ -99,7 +99,8 @@ Units
        partitions 0, 1, 2, 3, 0 and so on
    * - ``bqu_result_merge``
      - ``u_merge``
-     - Takes results from the partitions in the dealing order, so results leave in query order
+     - A five-beat queue for each partition, read in the dealing order a whole packet at a time, so
+       results leave in query order
    * - ``bqu_ring_node``
      - ``u_ring``
      - Ring registers with shadows and commit, in ``clk_ring``, and the hand-over into ``clk_core``
@@ -145,7 +146,7 @@ Units
      - Prefix count of the hit mask and append to the list, with the count saturating at K
    * - ``bqu_result_queue``
      - ``u_result_queue``
-     - Finished lists as 256-bit beats, at least six beats deep
+     - Finished lists as 256-bit beats, ten beats deep
    * - ``bqu_mbist_engine``
      - ``u_mbist``
      - March C- on the partition's 16 macros, a pass bit each
@@ -357,6 +358,55 @@ candidates for the next ready, hold and shut values (no beat, a beat that keeps 
 that closes it) are made from registers alone. The port's valid, last and user bits then only select
 among them, after the frame compare at the query stage.
 
+Result merge
+~~~~~~~~~~~~
+
+Results must leave in query order, so the merge reads the partitions' queues in the order the queries
+were dealt and takes one whole packet from a partition before it moves on. When one partition's list
+takes longer than the lists dealt after it, the other partitions keep walking and their lists wait. That
+slack is held in each partition's own result queue of ten beats (see Result queue reservation). The
+merge's queue for each partition holds only what the flow control across the channel needs to move one
+beat a cycle, which is five beats.
+
+A partition's ``res_ready`` is a level that crosses two register stages each way, as the interface
+specification describes (section Partition ports). An entry that the merge frees can take a new beat
+five cycles later at the earliest:
+
+.. list-table:: Result flow-control loop
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The merge reads a beat and decides the next ready with that entry free
+   * - 1
+     - The ready is at the partition's ``res_ready`` pin
+   * - 2
+     - The ready is in the partition's pin register, and the result queue sends a beat
+   * - 3
+     - The beat is in the partition's output registers (``res_valid``, ``res_data``)
+   * - 4
+     - The beat is in the merge's pin registers
+   * - 5
+     - The beat is in the queue, and a packet that it completes can be read
+
+A queue of five beats therefore keeps one beat a cycle coming from a partition, and a queue of four
+would let only four beats through in five cycles. A whole packet of three beats also fits.
+
+When the merge decides a ready, it counts as received the beats that its queue will hold after the edge,
+the one in its pin register included, and the beat now at its pins. Beyond those, the partition can still send one beat on each of the two readies already on
+their way and one on the new ready. The merge keeps a copy of the ready it sent in the previous cycle and
+raises the new ready only while
+
+.. code-block:: text
+
+   received + ready + previous ready + 1 <= 5
+
+so a queue never overflows. In steady flow both readies are high and the ready stays high with two beats
+received, as in the loop above. After a stall, with both readies low, a single free entry raises the ready
+again. For example, a full queue that gives up one beat asks for one more at once, where a rule with a
+fixed margin of three would wait until only two beats were left.
+
 Result port
 ~~~~~~~~~~~
 
@@ -422,10 +472,17 @@ by four. It also gives ``FIGURE cycles_per_point`` for pass 2 with ``pts_tvalid`
 Result queue reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The result queue is at least six beats deep. When the walker starts a query it reserves three beats, the
-longest list, and it starts a query only when three unreserved beats are free. When the list is finished,
-the beats it did not use are returned. A list still in the pipeline therefore always has room, even when
-``res_tready`` stalls while dense queries are in flight.
+The result queue must be at least six beats deep. When the walker starts a query it reserves three beats,
+the longest list, and it starts a query only when three unreserved beats are free. When the list is
+finished, the beats it did not use are returned. A list still in the pipeline therefore always has room,
+even when ``res_tready`` stalls while dense queries are in flight.
+
+The queue holds ten beats, so at K = 32 three lists can be reserved at once. The beats beyond six carry
+the merge's slack, so a partition goes on walking while the merge waits on another partition. Run Q1 measured the workload at 4.6250 cycles per query
+against an ideal of 4.5686, a ratio of 1.012, where eight beats here and eight in each merge queue gave
+4.7299 (1.035). Nine beats give the same 4.6250. We keep ten, one beat in hand, which puts the
+partition's outline at 184.9 x 128.5 um (23,763 um2) against its limit of 24,000 um2. Eleven beats
+would leave 76 um2 of that limit.
 
 Floorplan
 ---------
@@ -665,6 +722,8 @@ in the chain description with its reason.
      - Eight chains, none longer than the shortest partition chain
 
 A pattern shifts in as many ``scan_clk`` cycles as the longest partition chain has flops, at 10 ns each.
+By the synthesis and scan swap of run Q1 the partition has 13,107 scanned flops, or six chains of 2,184 and 2,185, and
+the top 13,941, or eight chains of 1,742 and 1,743. The merge's queues hold 5,140 of the top's flops.
 A DLLx1 lockup latch stands wherever a chain changes clock domain and at the end of every partition chain,
 so a chain tolerates the skew between two trees and between a partition and the top. Lockup latches and
 shift hold buffers are counted in the scan-inserted area that the utilization is taken from.
@@ -783,6 +842,10 @@ real density of each level next to the utilization.
      - at most 4
      - 3 (table reads)
      - 1 cycle
+   * - Top scan chain (run Q1, by synthesis)
+     - at most the shortest partition chain, 2,184 flops
+     - 1,743 flops
+     - 441 flops
    * - East mouth pins
      - 260
      - 364 tracks on M4 and M6
