@@ -343,6 +343,16 @@ router's fault count.
      - 38
      - 11,978
      - ``e2_dispatch_x.rst``
+   * - Q1
+     - both levels
+     - RTL: merge queues of five beats and partition result queues of ten, bench, mutants, synthesis and the partition's floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``q1_merge_queues.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
 the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. T18, P8
@@ -362,8 +372,9 @@ Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
 ``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
 ``r1_figure_checks.rst``, the top's equivalence proof in ``e1_top_equivalence.rst`` and
-``e2_dispatch_x.rst``, and flat timing with the top's own port references and clock skew
-across the hierarchy in ``c1_flat_timing_and_skew.rst``.
+``e2_dispatch_x.rst``, flat timing with the top's own port references and clock skew across the
+hierarchy in ``c1_flat_timing_and_skew.rst``, and the move of the merge's slack into the
+partitions in ``q1_merge_queues.rst``.
 
 RTL freeze
 ----------
