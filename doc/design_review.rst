@@ -211,7 +211,12 @@ numbers.
      - None needed, void with finding 16.
      - No test. Both SRAM wrappers take the macro clock straight from ``clk``.
    * - 19
-     - The merge change
-     -
-     - Entered with the change.
-     -
+     - The top holds 17,029 scan flops, 8,224 of them in the result merge's eight-beat queues, so
+       its eight chains of 2,128 to 2,129 flops are longer than the partition's 2,098 (run T17).
+     - serious
+     - Each merge queue counts the readies in flight exactly, three beats where the old rule kept
+       room for six, and holds the five beats that one beat a cycle needs over the five-cycle loop
+       across the channel. The partition's result queue grows from 8 to 10 beats. By synthesis the
+       top has 13,941 scan flops, eight chains of at most 1,743 against the partition's 2,184.
+     - Run Q1, by synthesis and the partition's floorplan. The stitched chains wait for the next
+       layout of both levels.
