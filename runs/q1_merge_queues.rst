@@ -30,15 +30,18 @@ Fix
   one fit. After a stall a single free entry raises the ready, where a fixed margin of three
   beats would wait for three free entries.
 - The head beat is read as one AND-OR over the twenty entries. A three-bit pointer can now
-  point past the fifth entry, and the read gives 0 there, never x. This synthesized 49 um2 smaller than a chain of compares and
-  took the path from ``u_merge.turn`` to ``u_dispatch.outstanding`` out of the synthesis
-  estimate's worst paths, where it stood at -12 ps.
+  point past the fifth entry, and the read gives 0 there, never x. On ``123cb81`` this
+  synthesized 49 um2 smaller than a chain of compares and took the path from ``u_merge.turn``
+  to ``u_dispatch.outstanding`` out of the synthesis estimate's worst paths, where it stood at
+  -12 ps.
 - The partition's result queue grows from 8 to 10 beats (``RESULT_DEPTH``). Its pointers now wrap
   at any depth, and its head read selects entry 0 for a pointer past the tenth entry.
 
-The commits are ``6382124`` (queues and ready rule) and ``45f4c75`` (the merge's head read).
+The commits are ``344410a`` (queues and ready rule) and ``e74280f`` (the merge's head read), on
+``da5fd25``. The work was first made on ``123cb81`` and moved onto ``da5fd25`` unchanged, and the
+results below come from the moved commits unless they name another.
 
-We chose ten beats from three depths, all on the same merge and bench:
+We chose ten beats from three depths, each tried on ``123cb81`` with the new merge:
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +71,9 @@ before, because the old merge queue never used three of its eight entries.
 Results
 -------
 
-Before is commit ``123cb81``, synthesized and floorplanned in this run's own build folder.
-After is ``45f4c75``. Register counts are from ``1_synth.registers.tsv``. The top's scan flops
+Before is commit ``da5fd25``, synthesized in this run's own build folder, and the partition's
+floorplan before is that of ``123cb81``, whose partition sources are the same. After is
+``e74280f``. Register counts are from ``1_synth.registers.tsv``. The top's scan flops
 are its registers less the 174 that stay plain (the twelve synchronizer stages and the TAP's 162
 registers), and the partition's are the floorplan's scan swap count. Chain lengths are these
 counts shared over eight and six chains. No chain was stitched in this run.
@@ -93,8 +97,8 @@ counts shared over eight and six chains. No chain was stitched in this run.
      - 17,029, 2,128 to 2,129
      - 13,941, 1,742 to 1,743
    * - Top area by synthesis, table macros included (um2)
-     - 10,895.0
-     - 9,220.4
+     - 11,005.6
+     - 9,235.0
    * - Partition scan flops, six chains
      - 12,591, 2,098 to 2,099
      - 13,107, 2,184 to 2,185
@@ -126,17 +130,17 @@ counts shared over eight and six chains. No chain was stitched in this run.
      - 100% and 100% (F2)
      - 100% (437 of 437) and 100% (149 of 149)
    * - Coverage, top, lines and branches
-     - 100% (1,366 of 1,366) and 100% (578 of 578) (F3)
-     - 100% (1,380 of 1,380) and 100% (586 of 586)
+     - 100% (1,366 of 1,366) and 100% (578 of 578) (F3, on ``ec13c03``)
+     - 100% (1,400 of 1,400) and 100% (594 of 594)
 
 The top now has 441 flops in hand against the shortest partition chain. Synthesis reports for the
 two levels after the change::
 
     Note: [FLOW-040] 44977 cells, 13107 of them registers, area 18174.7; the clock of 667 ps is met with 1 ps to spare, ...
-    Note: [FLOW-040] 42008 cells, 14115 of them registers, area 9220.4; the clock of 667 ps is missed by 41 ps, ...
+    Note: [FLOW-040] 42468 cells, 14115 of them registers, area 9235.0; the clock of 667 ps is missed by 39 ps, ...
 
 The top's miss is the path from the result port's select copies to ``res_tdata``, as before the
-change (-47 ps there).
+change (-58 ps there).
 
 The latency pipeline is unchanged. A list's first beat still bypasses an empty result queue,
 and the merge keeps its pin register and output register.
@@ -145,24 +149,24 @@ Function runs
 -------------
 
 Each level ran ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants -j 4`` on
-``45f4c75``, one level at a time and each with its own ``--out`` in the build folder, and then
+``1f3454f``, whose RTL is that of ``e74280f``, one level at a time and each with its own ``--out`` in the build folder, and then
 ``--only coverage -j 4``. All four groups and coverage passed at both levels::
 
-    PASS  mutants      2 of 2 items passed, 278 s
-    PASS  mutants      2 of 2 items passed, 518 s
-    PASS  coverage     4 of 4 items passed, 63 s
-    PASS  coverage     5 of 5 items passed, 65 s
+    PASS  mutants      2 of 2 items passed, 290 s
+    PASS  mutants      2 of 2 items passed, 492 s
+    PASS  coverage     4 of 4 items passed, 69 s
+    PASS  coverage     5 of 5 items passed, 72 s
 
 The survivors are the five that F3 lists with their reasons: the partition's 18
 (``u_rotator.valid_next``), 24 (bit 6 of ``bist_pass`` at reset) and 95 (``g_bank[5].lane_used``,
 96 in F3), and the top's 11 (``u_part2`` query queue ``received``, 10 in F3) and 20
 (``u_part2.u_result_gate`` ``scan_en``). No new survivor appeared, so no test was added. The
 draws reached the changed logic six times, and each was caught: the merge's ready sum (top 2,
-workload), its storage write (top 97, latency), and the result queue's entry offset and write
+dense_k32), its storage write (top 97, latency), and the result queue's entry offset and write
 enable (partition 10 and 104, top 8), its bypass (partition 101) and its write pointer (top 100).
 
 The twelve bench runs passed in Verilator (``make bench-verilator``) and in the four-state
-simulator (``make bench-poppy``), with the same figures in both. In a scratch copy of the new
+simulator (``make bench-poppy``) on ``7568142``, with the same figures in both. In a scratch copy of the new
 merge that left the previous ready out of its sum, a merge queue overran in the workload, dense_k32 and tap
 runs. The design's own overrun assertion fired there::
 
@@ -174,7 +178,7 @@ example::
     BENCH FAIL: result 90 (record 0): saw tag 089f count 3 error 0 beats 1 ..., expected tag 005a count 29 ...
 
 The power testbench traces the merge's storage word by word, and the activity step maps the words
-back by words a partition. Both named eight and now name five (``2b2b0e2``). The top's activity
+back by words a partition. Both named eight and now name five (``b11c131``). The top's activity
 step then finds 14,115 of its 14,115 registers, where the old list finds 12,573. The partition's
 finds 13,106 of 13,107, without ``u_walker.pending[8]``, as it found 12,590 of 12,591 on
 ``123cb81``.
