@@ -5,28 +5,15 @@
 # partitions were timed without wires, and hold into every partition's SRAMs read -36.8 ps where
 # the wired path reads +31.8 ps (run T17 with P7).
 # CORNER=slow|fast TOP_NETLIST= PARTITION_NETLIST= TOP_SPEF= PARTITION_SPEF= SDC= REPORT= LIBS=
-# MACRO_LIBS=; prints its figure and ends in "flat CORNER PASS" or "flat CORNER FAIL", and
-# exits 1 on a failure.
+# MACRO_LIBS= REFERENCES=; prints its figure and ends in "flat CORNER PASS" or "flat CORNER FAIL",
+# and exits 1 on a failure.
 
-set partitions { u_part0 u_part1 u_part2 u_part3 }
-set corner $::env(CORNER)
-
-define_corners $corner
-foreach lib $::env(LIBS) { read_liberty -corner $corner $lib }
-# The macros have a typical view only, which stands in at both corners
-foreach lib $::env(MACRO_LIBS) { read_liberty -corner $corner $lib }
-
-read_verilog $::env(PARTITION_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design bqu_top
-
-read_spef -corner $corner $::env(TOP_SPEF)
-foreach instance $partitions {
-  read_spef -corner $corner -path $instance $::env(PARTITION_SPEF)
+proc flat_design_failed { text } {
+  puts "FAIL references   $text"
+  puts "flat $::env(CORNER) FAIL"
+  exit 1
 }
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # Slack in the libraries' unit, ps
 if { $corner eq "slow" } {
@@ -37,6 +24,33 @@ if { $corner eq "slow" } {
   set delay min
 }
 report_parasitic_annotation
+
+# The reference registers are clocked flat as in the top's own timing
+set reference_tolerance 1.0
+set reference_failures 0
+if { $reference_calls == 0 } {
+  puts "FAIL references   the constraints took no reference register from the top's list"
+  incr reference_failures
+}
+dict for { clock pin_name } $references {
+  if { ![dict exists $latencies $clock] } {
+    puts "FAIL reference_$clock no latency at the $corner corner in $reference_file"
+    incr reference_failures
+    continue
+  }
+  set top_latency [dict get $latencies $clock]
+  with_output_to_variable text [list report_arrival -digits 3 [sta::find_pin $pin_name]]
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    puts "FAIL reference_$clock no rising arrival at $pin_name"
+    incr reference_failures
+    continue
+  }
+  set flat_latency [expr { ($early + $late) / 2 }]
+  set ok [expr { abs($flat_latency - $top_latency) <= $reference_tolerance }]
+  if { !$ok } { incr reference_failures }
+  puts [format "%-4s reference_%-8s %s at %.1f ps flat, %.1f ps in the top's own timing (within %.1f)" \
+    [expr { $ok ? "pass" : "FAIL" }] $clock $pin_name $flat_latency $top_latency $reference_tolerance]
+}
 set slack [worst_slack -$delay -corner $corner]
 set total [total_negative_slack -$delay -corner $corner]
 
@@ -49,5 +63,6 @@ report_checks -path_delay $delay -corner $corner -group_path_count 3 -format ful
 
 set ok [expr { $slack >= 0 }]
 puts [format "%-4s flat_%-8s %.1f ps" [expr { $ok ? "pass" : "FAIL" }] $check $slack]
+set ok [expr { $ok && $reference_failures == 0 }]
 puts "flat $corner [expr { $ok ? "PASS" : "FAIL" }]"
 if { !$ok } { exit 1 }

@@ -99,7 +99,8 @@ Units
        partitions 0, 1, 2, 3, 0 and so on
    * - ``bqu_result_merge``
      - ``u_merge``
-     - Takes results from the partitions in the dealing order, so results leave in query order
+     - A five-beat queue for each partition, read in the dealing order a whole packet at a time, so
+       results leave in query order
    * - ``bqu_ring_node``
      - ``u_ring``
      - Ring registers with shadows and commit, in ``clk_ring``, and the hand-over into ``clk_core``
@@ -145,7 +146,7 @@ Units
      - Prefix count of the hit mask and append to the list, with the count saturating at K
    * - ``bqu_result_queue``
      - ``u_result_queue``
-     - Finished lists as 256-bit beats, at least six beats deep
+     - Finished lists as 256-bit beats, ten beats deep
    * - ``bqu_mbist_engine``
      - ``u_mbist``
      - March C- on the partition's 16 macros, a pass bit each
@@ -357,6 +358,55 @@ candidates for the next ready, hold and shut values (no beat, a beat that keeps 
 that closes it) are made from registers alone. The port's valid, last and user bits then only select
 among them, after the frame compare at the query stage.
 
+Result merge
+~~~~~~~~~~~~
+
+Results must leave in query order, so the merge reads the partitions' queues in the order the queries
+were dealt and takes one whole packet from a partition before it moves on. When one partition's list
+takes longer than the lists dealt after it, the other partitions keep walking and their lists wait. That
+slack is held in each partition's own result queue of ten beats (see Result queue reservation). The
+merge's queue for each partition holds only what the flow control across the channel needs to move one
+beat a cycle, which is five beats.
+
+A partition's ``res_ready`` is a level that crosses two register stages each way, as the interface
+specification describes (section Partition ports). An entry that the merge frees can take a new beat
+five cycles later at the earliest:
+
+.. list-table:: Result flow-control loop
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - The merge reads a beat and decides the next ready with that entry free
+   * - 1
+     - The ready is at the partition's ``res_ready`` pin
+   * - 2
+     - The ready is in the partition's pin register, and the result queue sends a beat
+   * - 3
+     - The beat is in the partition's output registers (``res_valid``, ``res_data``)
+   * - 4
+     - The beat is in the merge's pin registers
+   * - 5
+     - The beat is in the queue, and a packet that it completes can be read
+
+A queue of five beats therefore keeps one beat a cycle coming from a partition, and a queue of four
+would let only four beats through in five cycles. A whole packet of three beats also fits.
+
+When the merge decides a ready, it counts as received the beats that its queue will hold after the edge,
+the one in its pin register included, and the beat now at its pins. Beyond those, the partition can still send one beat on each of the two readies already on
+their way and one on the new ready. The merge keeps a copy of the ready it sent in the previous cycle and
+raises the new ready only while
+
+.. code-block:: text
+
+   received + ready + previous ready + 1 <= 5
+
+so a queue never overflows. In steady flow both readies are high and the ready stays high with two beats
+received, as in the loop above. After a stall, with both readies low, a single free entry raises the ready
+again. For example, a full queue that gives up one beat asks for one more at once, where a rule with a
+fixed margin of three would wait until only two beats were left.
+
 Result port
 ~~~~~~~~~~~
 
@@ -422,10 +472,17 @@ by four. It also gives ``FIGURE cycles_per_point`` for pass 2 with ``pts_tvalid`
 Result queue reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The result queue is at least six beats deep. When the walker starts a query it reserves three beats, the
-longest list, and it starts a query only when three unreserved beats are free. When the list is finished,
-the beats it did not use are returned. A list still in the pipeline therefore always has room, even when
-``res_tready`` stalls while dense queries are in flight.
+The result queue must be at least six beats deep. When the walker starts a query it reserves three beats,
+the longest list, and it starts a query only when three unreserved beats are free. When the list is
+finished, the beats it did not use are returned. A list still in the pipeline therefore always has room,
+even when ``res_tready`` stalls while dense queries are in flight.
+
+The queue holds ten beats, so at K = 32 three lists can be reserved at once. The beats beyond six carry
+the merge's slack, so a partition goes on walking while the merge waits on another partition. Run Q1 measured the workload at 4.6250 cycles per query
+against an ideal of 4.5686, a ratio of 1.012, where eight beats here and eight in each merge queue gave
+4.7299 (1.035). Nine beats give the same 4.6250. We keep ten, one beat in hand, which puts the
+partition's outline at 184.9 x 128.5 um (23,763 um2) against its limit of 24,000 um2. Eleven beats
+would leave 76 um2 of that limit.
 
 Floorplan
 ---------
@@ -530,6 +587,32 @@ The muxes are plain AND-OR cells and not glitch-free. A change of ``test_mode`` 
 give a short pulse on either root, so the state in ``clk_core`` and ``clk_ring`` is undefined after test
 mode is entered or left. Scan loads that state anyway. After test mode is left, both resets must be applied
 before functional use.
+
+Clock skew
+~~~~~~~~~~
+
+The top's tree reaches each partition's ``clk_core`` pin well before its own registers, because
+the partition's own tree takes about as long again to reach the partition's registers. The skew
+that matters is therefore the one between the launching and the capturing register of a timed path, with the
+partition's internal latency included, and it is measured on the flat design of the top and its
+four partitions.
+
+The bound comes from the boundary hop, the one path that two trees share. Its top side has 400 ps
+outside the partition (timing constraints, section Partition budgets), of which clock to output (65 ps),
+the channel wire with two buffers (120 ps) and the 5% derate (10 ps) take 195 ps. That leaves
+205 ps for skew between the launching register in the spine and the partition's mean clock
+arrival. The budget planned 50 ps of it and keeps the other 155 ps as margin. The output hop is
+the mirror case, with the channel, the top register's setup and the uncertainty outside, and leaves
+more. Setup skew, where the launching register is clocked later than the capturing one, must stay
+within 205 ps on every timed path. Paths inside one level are closed by that level's own timing,
+and the bound applies to them as well, so that no two trees in the hierarchy drift further apart
+than the boundary can take.
+
+Hold skew has no bound of its own in the budgets. With minimum delays of 0 and the register's
+29 ps of clock to output at FF against 9 to 13 ps of hold time and 8 ps of uncertainty, a hop
+absorbs only about 8 ps before hold buffers are needed. The hold buffers have their own limit
+(under 7% of cell area), and hold itself is met by the flat timing at the fast corner, so the
+hold skew is reported but not judged.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -639,6 +722,8 @@ in the chain description with its reason.
      - Eight chains, none longer than the shortest partition chain
 
 A pattern shifts in as many ``scan_clk`` cycles as the longest partition chain has flops, at 10 ns each.
+By the synthesis and scan swap of run Q1 the partition has 13,107 scanned flops, or six chains of 2,184 and 2,185, and
+the top 13,941, or eight chains of 1,742 and 1,743. The merge's queues hold 5,140 of the top's flops.
 A DLLx1 lockup latch stands wherever a chain changes clock domain and at the end of every partition chain,
 so a chain tolerates the skew between two trees and between a partition and the top. Lockup latches and
 shift hold buffers are counted in the scan-inserted area that the utilization is taken from.
@@ -661,12 +746,21 @@ two levels add, and the budget is split 1.6% for the top (bumps to the partition
 inside a partition (its pins to its cells). The top gets the larger share because its grid carries every
 partition's current. At the typical 0.7 V supply these are 11.2 mV and 5.6 mV.
 
-Sign-off power charges 3.0 mW to every 256x64 macro and 2.0 mW to every 128x64 two-port macro, as in
-MBIST, which is 48 mW of macros in each partition, 16 mW at the top and 208 mW in all. The logic's
-activity is taken from the steady query phase of the workload run, between its ``FIGURE query_start_ns``
-and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is only about a third of
-a frame. The MBIST run's power is measured as well and must come out lower. Neither figure has been made
-yet.
+The power estimates of the requirements are 3.0 mW for a 256x64 macro and 2.0 mW for a 128x64
+two-port macro. Sign-off power charges each macro its Liberty power alone, with every macro clock
+running. The kit's macro views charge about 1.345 pJ a clock edge, which at 1.5 GHz is 4.04 mW for a
+256x64 macro and 8.07 mW for a table macro, both above the estimates, so the sign-off figure bounds
+the requirements' figure from above. The macro clocks stay ungated. A gated macro would fall below
+its estimate in the query window, but MBIST opens every gate, so the all-macro load would not fall
+(run record of T18 and P8). Until the first full pass the limits also added the estimates on top of
+the Liberty power, which counted every macro twice, 208 mW too much in all.
+
+The logic's activity is taken from the steady query phase of the workload run, between its ``FIGURE
+query_start_ns`` and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is
+only about a third of a frame. The all-macro MBIST load charges the macros the same power as the
+query load, so the MBIST case is covered once the MBIST run's logic power, taken from the MBIST
+simulation, is below the query window's at each level (``make figures-power-partition`` and
+``make figures-power-top``).
 
 The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
 and VSS, and each partition under about 10.
@@ -748,6 +842,10 @@ real density of each level next to the utilization.
      - at most 4
      - 3 (table reads)
      - 1 cycle
+   * - Top scan chain (run Q1, by synthesis)
+     - at most the shortest partition chain, 2,184 flops
+     - 1,743 flops
+     - 441 flops
    * - East mouth pins
      - 260
      - 364 tracks on M4 and M6

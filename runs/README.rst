@@ -333,6 +333,26 @@ router's fault count.
      - n/a
      - n/a
      - ``e1_top_equivalence.rst``
+   * - E2
+     - ``bqu_top``
+     - dispatch reads defined at pointer 3; GDS, proved with every x free
+     - +3.6
+     - 0
+     - +5.2
+     - not recorded
+     - 38
+     - 11,978
+     - ``e2_dispatch_x.rst``
+   * - Q1
+     - both levels
+     - RTL: merge queues of five beats and partition result queues of ten, bench, mutants, synthesis and the partition's floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``q1_merge_queues.rst``
 
 P5 and T14 are the first full pass; P7 is the partition as signed off in the second pass and T15
 the top built on its views. T17 is the top of the third pass, on P7 rebuilt unchanged. T18, P8
@@ -344,13 +364,17 @@ Short hashes in the run records name the commit that a run was made on. The work
 and second full passes was gathered into the history as the commits from ``a6ae5e6`` onwards,
 with all its RTL in ``d763725``. The hashes ``4fe3569``, ``6ba8e9a``, ``7b3a705``, ``96d2580``,
 ``abec3b3``, ``c304a90``, ``ce35b9d``, ``d9d4faa``, ``e2db86a`` and ``f7bef8c`` in F1, F2 and R1
-name intermediate states of that work that are not in the history; the records describe what
-each state held where it matters.
+name working states of that work that did not land. Their objects were not kept, so no landed
+commit can be shown to hold the same files. The records call them states, say what each held
+where it matters, and name the landed commit that carries its change where one is known.
 
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
 ``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
-``r1_figure_checks.rst`` and the top's equivalence proof in ``e1_top_equivalence.rst``.
+``r1_figure_checks.rst``, the top's equivalence proof in ``e1_top_equivalence.rst`` and
+``e2_dispatch_x.rst``, flat timing with the top's own port references and clock skew across the
+hierarchy in ``c1_flat_timing_and_skew.rst``, and the move of the merge's slack into the
+partitions in ``q1_merge_queues.rst``.
 
 RTL freeze
 ----------
