@@ -18,18 +18,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set die_width [expr { [[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDefUnits]) }]
 add_pdn_stripe -grid core -layer M5 -width $core_m5_width -spacing $core_m5_spacing -pitch $core_m5_pitch \
   -offset [core_m5_offset $die_width]
-# M6 pairs on twice the partition's pitch, placed so that none runs along the channel: the
-# stream pins there are on M4 and M6, and straps between them left shorts the router
-# could not clear
+# M6 pairs, placed so that none runs along the channel: the stream pins there are on M4 and M6,
+# and straps between them left shorts the router could not clear. Pairs of 0.544 um put one
+# across the channel's top edge and left shorts with the stream wires at both mouths. On the
+# pitch of 5.4 um one pair in each period would fall inside the channel, and an obstruction over
+# the channel keeps it out.
 set partition_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] eq "bqu_partition" } { lappend partition_boxes [$inst getBBox] }
 }
 set dbu [[ord::get_db_block] getDefUnits]
 set channel_bottom [expr { [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMax }]] / double($dbu) }]
-# Pairs of 0.288 um leave a gap of 10.128 um, which clears the channel's 9.804 um; pairs of
-# 0.544 um put one across its top edge and left shorts with the stream wires at both mouths
-set m6_pitch 10.8
+set channel_top [expr { [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMin }]] / double($dbu) }]
 set m6_width 0.288
 set m6_pair [expr { 2 * $m6_width + 0.096 }]
 set m6_offset [expr { fmod($channel_bottom - $m6_pair - 0.1, $m6_pitch) }]
@@ -78,6 +78,9 @@ add_pdn_connect -grid regfile -layers {M5 M6}
 # (run T15). An M5 obstruction keeps the grid builder off the strip while it runs; the rails
 # there are fed by the next pairs, 5.4 um away on either side.
 set strap_obstructions {}
+set die [[ord::get_db_block] getDieArea]
+lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
+  [$die xMin] [expr { round(($channel_bottom - 0.05) * $dbu) }] [$die xMax] [expr { round(($channel_top + 0.05) * $dbu) }]]
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach region [[ord::get_db_block] getRegions] {
   if { ![string match *_mouth [$region getName]] } { continue }

@@ -5,7 +5,9 @@ set blocks {}
 
 # Floorplan
 set utilization 0.66
-set aspect_ratio 1.44
+# The partition's aspect sets the top's: with the spine of the five-beat merge, 1.445 gives
+# the top 1.597 (the specification's 1.6:1 within 0.5%), where 1.44 gave 1.590
+set aspect_ratio 1.445
 set sram_master fakeram_256x64
 set sram_channel 10.0
 set sram_halo 1.0

@@ -59,9 +59,11 @@ set bump_pad 20.0
 # column of bumps sees the same straps: three of each net under every pad
 set m9_width 2.0
 set m9_pitch 6.25
-# M7 pairs over the whole die, twice as dense as run T17's: the table macros and the spine's
-# cells took most of the drop there
-set m7_pitch 5.4
+# M6 and M7 pairs four times and twice as dense as run T17's. The table macros reach the top
+# grid through M6 (estimates e4 and e6), and the partitions' pins and the spine's cells through
+# M7 (e1 and e5). Over the partitions the top routes on M7 alone, and only north to south.
+set m6_pitch 5.4
+set m7_pitch 2.7
 # M5 straps over the table macros meet every M4 rail of the macro along its length, not once
 # or twice as on the 5.4 um pitch of run T17
 set regfile_m5_pitch 0.54

@@ -57,6 +57,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name partition -macro -cells bqu_partition
+if { [env_or D_PART_M7_PITCH 0] > 0 } {
+  add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(D_PART_M7_PITCH) -offset 2.0
+  add_pdn_connect -grid partition -layers {M7 M8}
+}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name regfile -macro -cells $regfile_master -halo [lrepeat 4 [env_or D_RF_HALO $regfile_halo]]
