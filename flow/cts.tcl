@@ -87,6 +87,28 @@ foreach pin $sram_clock_pins {
   incr count
 }
 puts "clock: $count SRAM clock pins on buffers of their own"
+
+# Registers that launch long paths to output pins take their clock from the net above their
+# leaf, a leaf buffer earlier than their neighbours (useful skew)
+set moved 0
+if { ![info exists early_clock_registers] } { set early_clock_registers {} }
+foreach inst [$block getInsts] {
+  if { $early_clock_registers eq "" || ![string match $early_clock_registers [$inst getName]] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isClocked] } { continue }
+    set leaf_net [$iterm getNet]
+    foreach driver [$leaf_net getITerms] {
+      if { ![$driver isOutputSignal] } { continue }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if { $above ne "NULL" } {
+        $iterm disconnect
+        $iterm connect $above
+        incr moved
+      }
+    }
+  }
+}
+puts "clock: $moved registers clocked from the net above their leaf"
 global_connect
 detailed_placement
 

@@ -270,6 +270,7 @@ $blockage setSoft
 
 # Room for hold buffers at the macro pins: a strip along each pin edge is filled to half at
 # most. It starts past the halo and the row-end caps, which may not lie under a blockage.
+set hold_strips {}
 foreach inst $regfiles {
   set box [$inst getBBox]
   set pin_x [[[lindex [$inst getITerms] 0] getBBox] xMin]
@@ -290,6 +291,27 @@ foreach inst $regfiles {
   }
   set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $blockage setMaxDensity 50
+  lappend hold_strips [list $x0 [$box yMin] $x1 [$box yMax]]
+}
+
+# A tap column that falls into a hold strip moves to the strip's outer edge: the detailed
+# placer refuses fixed cells under a blockage (run T21's outline put one column there)
+set site [expr { round(0.054 * $dbu) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE_WELLTAP" } { continue }
+  set box [$inst getBBox]
+  foreach strip $hold_strips {
+    lassign $strip x0 y0 x1 y1
+    if { [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } { continue }
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set x [expr { (($x0 - $width) / $site) * $site }]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus $status
+    puts [format "floorplan: tap %s moved out of a hold strip to x %.3f um" [$inst getName] [expr { $x / double($dbu) }]]
+    break
+  }
 }
 
 # The port stages can be fenced into the mouths, at the pins they serve. The gates between

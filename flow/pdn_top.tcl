@@ -20,9 +20,7 @@ add_pdn_stripe -grid core -layer M5 -width $core_m5_width -spacing $core_m5_spac
   -offset [core_m5_offset $die_width]
 # M6 pairs, placed so that none runs along the channel: the stream pins there are on M4 and M6,
 # and straps between them left shorts the router could not clear. Pairs of 0.544 um put one
-# across the channel's top edge and left shorts with the stream wires at both mouths. On the
-# pitch of 5.4 um one pair in each period would fall inside the channel, and an obstruction over
-# the channel keeps it out.
+# across the channel's top edge and left shorts with the stream wires at both mouths.
 set partition_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] eq "bqu_partition" } { lappend partition_boxes [$inst getBBox] }
@@ -79,8 +77,20 @@ add_pdn_connect -grid regfile -layers {M5 M6}
 # there are fed by the next pairs, 5.4 um away on either side.
 set strap_obstructions {}
 set die [[ord::get_db_block] getDieArea]
-lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M6] \
-  [$die xMin] [expr { round(($channel_bottom - 0.05) * $dbu) }] [$die xMax] [expr { round(($channel_top + 0.05) * $dbu) }]]
+# No M7 straps in the corridors between the partitions' port edges and the table macros: the
+# partitions' wires behind a macro climb to M7 there, and the dense M7 pairs of run T22 left
+# global routing 46% over its tracks in the east corridor
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach box $partition_boxes {
+  if { [$box xMin] == [$die xMin] } {
+    set x0 [$box xMax]
+    set x1 [expr { [$box xMax] + round($regfile_corridor * $dbu) }]
+  } else {
+    set x0 [expr { [$box xMin] - round($regfile_corridor * $dbu) }]
+    set x1 [$box xMin]
+  }
+  lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m7 $x0 [$box yMin] $x1 [$box yMax]]
+}
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach region [[ord::get_db_block] getRegions] {
   if { ![string match *_mouth [$region getName]] } { continue }
