@@ -379,9 +379,12 @@ Where requests meet
    * - Two commits in quick succession
      - The core receives the last. A transfer in progress completes first.
    * - Core reset during a transfer on any stream port
-     - The beat at that edge and all state behind the port are lost. Ready and valid drop from the first
-       ``clk_core`` edge after the reset is sampled, and stay low until the reset has ended and the
-       clear phase is over. A packet cut on ``res_`` is followed by one with ``res_tuser`` high.
+     - The reset is synchronized on assertion too, so a beat can still be taken at each of the first
+       three rising edges of ``clk_core`` after the pin falls, or four when the fall meets the
+       synchronizer's setup window. Ready and valid are low after the last of these edges and stay low
+       until the reset has ended and the clear phase is over. Beats taken in on ``pts_`` and ``qry_``
+       are lost with all state behind the ports. A packet cut on ``res_`` is followed by one with
+       ``res_tuser`` high.
    * - Core reset during a frame
      - The frame is lost. Its remaining centroids are discarded later by frame number.
    * - Ring reset during a frame

@@ -277,8 +277,9 @@ The first result beat of a query must leave within ``42 + floor(N/8)`` cycles of
 with idle partitions and ``res_tready`` high, where N is the number of candidates over the nine rows. The
 walk takes ``W = sum of ceil(n/LANES)`` beats over the rows, one row per beat. At 8 lanes each row rounds
 up by less than one beat, so ``W <= floor((N + 63)/8) <= floor(N/8) + 8``. Nine rows of 9 candidates
-reach this (N = 81, W = 18), and so do nine rows of 1. The fixed part of the pipeline must therefore stay
-at 34 cycles or less.
+reach this (N = 81, W = 18), and so do nine rows of 1. The merge starts a packet only once all its beats
+are queued, so the first beat of a two- or three-beat list leaves one or two cycles later than that of a
+one-beat list. The fixed part of the pipeline must therefore stay at 32 cycles or less.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -321,15 +322,23 @@ at 34 cycles or less.
      - 32
    * - Walk
      - W
+   * - Rest of the packet, waited for in the merge
+     - 0 to 2
 
-The worst case is ``32 + floor(N/8) + 8 = 40 + floor(N/8)``, a margin of 2 cycles against the bound. A
-query with no candidates takes the fixed part alone. Every register stage added later must be entered in
-this table and keep the fixed part at 34 or less.
+The worst case is ``32 + floor(N/8) + 8 + 2 = 42 + floor(N/8)``, which meets the bound with no margin. The
+latency run reaches it with nine rows of 33 candidates at K = 32 (N = 297, W = 45, a three-beat list),
+whose first beat leaves after 79 cycles against a bound of 79. A one-beat list keeps a margin of 2 cycles.
+A query with no candidates leaves after 33 cycles in the same run. Every register stage added later must be
+entered in this table, and with the fixed part at 32 it breaks the bound unless the merge starts a packet
+on its first beat.
 
 At 4 lanes the same pipeline misses the bound. Nine rows of 32 candidates walk in 72 beats, so the first
-beat leaves after 103 cycles against 42 + 36 = 78. Every neighbourhood of more than 88 candidates misses,
-and smaller ones can miss where rows round up. The smallest is 37 candidates (seven rows of 5 and two of 1,
-W = 16, 47 cycles against 46).
+beat leaves after 104 cycles, or 106 when the list takes three beats, against 42 + 36 = 78. The walk is at
+least ``ceil(N/4)`` beats, so every neighbourhood of more than 80 candidates misses, and of more than 64 when
+every candidate is a hit. Smaller ones can miss where rows round up. The smallest has 29 candidates (eight
+rows of 1 and one of 21, W = 14, 46 cycles against 45), or 21 when every candidate is a hit (eight rows of
+1 and one of 13, W = 12, a two-beat list, 45 cycles against 44). ``model/latency_four_lanes.py`` finds
+these by trying every split of N over the nine rows.
 
 The bench's latency run measures ``FIGURE latency_over_bound``, the worst first-beat latency less
 ``42 + floor(N/8)``, on isolated queries that include rows of 1 and of 9 candidates. It must not be
@@ -413,9 +422,12 @@ Result port
 Result beats leave from two entries in the spine, read in turn by the result port stage at the east
 pins. The stage holds the read pointer, the count of full entries (0 to 2) and the valid flag, and
 ``res_tready`` reaches only these, each through a single select. The output is a two-way select of the
-entries, placed in the stage. Its selects are copies of the pointer, one pair for every 32 bits, so no
-deep buffer tree stands between the pointer and the pins. Both entries run along the east half of the
-channel, 516 wires in place of 258.
+entries. Its selects are copies of the pointer, one pair for every 32 bits, so no deep buffer tree stands
+between the pointer and the data. The floorplan keeps the select and its copies out of the east mouth's
+fence, so that they stand by the entries in the spine and a single bus of 258 wires runs along the channel.
+With the select fenced at the pins, global routing counted 528 nets across a boundary of 515 tracks (run
+T11). The layout of run T17 routed this arrangement with no router marker, and its sign-off met setup in
+every mode and corner, the result outputs with their 270 ps external delay included.
 
 The result slice writes the merge's beat into the free entry at the edge after it arrives, so the beat
 leaves a cycle after the merge sent it. The slice knows an entry is free only from the stage's count,
@@ -462,8 +474,10 @@ arriving and the one that the current ready may still let in. It stays high whil
 or less, so the entries and the skid never overflow. With ``res_tready`` high the count stays at 1 (the
 entry being read), one beat arrives and one more is let in, which keeps the ready high and the port at
 one beat a cycle. If ``res_tready`` falls in that state, the two entries fill, the next two beats wait in
-the skid, and the ready stays low until a read is counted. Four 258-bit beats are stored in all, one more
-than in a slice whose output register sees ``res_tready`` directly.
+the skid, and the ready stays low until a read is counted. Four 258-bit beats are stored in all. That is
+one more than the staged slice of runs T8 to T10, whose output register saw ``res_tready`` directly. It
+needed three registers (output, skid and spare), because the merge's beat arrives a cycle after the ready
+that let it in, and in run T8 the path from ``res_tready`` to its 258 enables missed by 121 ps.
 
 The bench's workload run gives ``FIGURE cycles_per_query`` over the steady query phase, with partitions
 busy and ``res_tready`` high, against ``FIGURE ideal_cycles_per_query``, the mean W of its queries divided
@@ -627,10 +641,11 @@ bypassed and its output follows the pin, so the tester controls the reset direct
 A core reset of 4 ``clk_core`` cycles spans at least three clean rising edges, since only one of the edges
 at its two ends can fall in the setup and hold window. The synchronizer output is therefore high for at
 least three cycles. It reaches the top's registers after two cycles and the partitions after two more, and
-one cycle of it clears every pipeline, queue and handshake in the domain. The ports close from the first
-edge after the reset is sampled and reopen only after the clear phase. The ring reset has the same length in
-``clk_ring`` cycles for the same reason. ``trst_n`` resets the TAP asynchronously and needs one ``tck``
-period (20 ns).
+one cycle of it clears every pipeline, queue and handshake in the domain. A beat can still be taken at
+each of the first three rising edges after the pin falls, or four when the fall meets the synchronizer's
+setup window, and the ports are closed after the last of them. They reopen only after the clear phase. The
+ring reset has the same length in ``clk_ring`` cycles for the same reason. ``trst_n`` resets the TAP
+asynchronously and needs one ``tck`` period (20 ns).
 
 Crossings
 ~~~~~~~~~
@@ -835,9 +850,9 @@ real density of each level next to the utilization.
      - Design
      - Margin
    * - First-beat latency, fixed part
-     - at most 34 cycles
+     - at most 32 cycles
      - 32 cycles
-     - 2 cycles
+     - none (2 cycles for one-beat lists)
    * - Dispatcher, cycles a query
      - at most 4
      - 3 (table reads)
