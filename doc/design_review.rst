@@ -155,7 +155,9 @@ Review of the revisions after the first full pass
 
 The plan was read again against the requirements once the first full pass had revised it. That
 review numbers its findings from 14, apart from cases 14 to 19 above, and the table keeps its
-numbers.
+numbers. Cases 19 to 24 come from a separate review of the move of the result merge's slack into the
+partitions (run Q1), whose reviewer had only the requirements, the plan and the specification's text of
+the change. That text broke off in two places, in Result queue reservation and in the scan chain table.
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +213,77 @@ numbers.
      - None needed, void with finding 16.
      - No test. Both SRAM wrappers take the macro clock straight from ``clk``.
    * - 19
-     - The top holds 17,029 scan flops, 8,224 of them in the result merge's eight-beat queues, so
-       its eight chains of 2,128 to 2,129 flops are longer than the partition's 2,098 (run T17).
+     - The two result entries run along the east half of the channel as 516 wires, which its M4 and M6
+       tracks can't carry, and every ``res_tdata`` bit becomes a long wire from a spine register
+       against the port's 270 ps output delay.
      - serious
-     - Each merge queue counts the readies in flight exactly, three beats where the old rule kept
-       room for six, and holds the five beats that one beat a cycle needs over the five-cycle loop
-       across the channel. The partition's result queue grows from 8 to 10 beats. By synthesis the
-       top has 13,941 scan flops, eight chains of at most 1,743 against the partition's 2,184.
-     - Run Q1, by synthesis and the partition's floorplan. The stitched chains wait for the next
-       layout of both levels.
+     - Does not hold. It rests on a sentence of the design specification that was out of date. The
+       floorplan keeps the select and its pointer copies out of the east mouth's fence, so one bus of
+       258 wires runs along the channel (run T11 had first fenced the select at the pins and counted
+       528 nets across 515 tracks). Placing the entries in the mouth, as proposed, is what run T9 did
+       with three 258-bit registers, and global routing there reached 700% of capacity. The
+       specification now describes the layout as built.
+     - Run T17, routed with no router marker, and its sign-off with setup met in every mode and corner
+       (+10.8 ps), ``res_`` outputs included. ``make targets-top`` checks that the result pins sit on
+       the east edge on M4 and M6. How many nets crossed the channel in T17 was not read from its
+       database.
+   * - 20
+     - Nine rows of 9 candidates, all hits, K = 32. The merge starts a packet only when all three beats
+       are queued, so the first beat leaves 2 cycles later than the latency table gave, and the worst
+       case has no margin where the specification claimed 2 cycles.
+     - minor
+     - Holds. The RTL is frozen and the merge keeps its whole-packet rule. The latency table now has a
+       row of 0 to 2 cycles for the rest of the packet, the fixed part may be at most 32 cycles, and
+       the margin is 0. A stage added later needs the merge to start packets on their first beat.
+     - latency. Its query 0070 has nine rows of 33 candidates at K = 32 (N = 297, W = 45, three beats)
+       and leaves after 79 cycles against a bound of 79, so ``FIGURE latency_over_bound`` is 0. The
+       reviewer's own case (nine rows of 9, all hits) is not among the vectors.
+   * - 21
+     - ``rst_core_n`` falls in the middle of a cycle while ``res_tvalid`` and ``res_tready`` are high,
+       and a beat is still taken at the next edge. The plan says no beat is taken there.
+     - minor
+     - Holds for the RTL, and the design means it. Case 17 above made the reset synchronous on
+       assertion, so a beat can be taken at each of the first three edges after the pin falls (four
+       if the fall meets the synchronizer's setup window). Both specifications now give that count,
+       where they said the ports close "after the reset is sampled".
+     - resets. The pin falls between edges, handshakes at the first three edges are accepted, all
+       three ports are checked closed in every cycle after them, and the next packet must carry
+       ``res_tuser``. Not covered: a reset with ``res_tready`` high inside a three-beat packet (the
+       run cuts its three-beat packet with ``res_tready`` low), and a fall inside the setup window.
+   * - 22
+     - The 4-lane figures still use the fixed part of 31 cycles.
+     - minor
+     - Holds. Nine rows of 32 candidates take 104 cycles, or 106 as a three-beat list, against 78.
+       Every neighbourhood of more than 80 candidates misses, and the smallest that can miss has 29
+       (46 cycles against 45). When every candidate is a hit, the packet wait of case 20 makes these
+       64 and 21. The specification now gives these figures.
+     - ``model/latency_four_lanes.py``, which tries every split over nine rows. No bench run at 4
+       lanes.
+   * - 23
+     - ``res_tuser`` is missing from the top's port table, so the east mouth counts 259 pins and not
+       260.
+     - minor
+     - Does not hold for the specifications. The interface specification lists ``res_tuser`` in the
+       result stream, the design specification counts 260 east pins (case 11 above), and ``bqu_top``
+       has the port. Only the plan's port table leaves it out.
+     - ``make targets-top`` checks that every ``res_`` pin is on the east edge. The bench checks
+       ``res_tuser`` on every result beat taken and expects it high after each core reset and MBIST
+       run.
+   * - 24
+     - The result port stores two beats more than a full skid slice, not one.
+     - minor
+     - Does not hold. The merge's beat arrives a cycle after the ready that let it in, so a slice whose
+       output register sees ``res_tready`` needs output, skid and spare registers, three beats, as the
+       east slice of runs T8 to T10 had. The port's four beats are one more. The specification now
+       names that slice.
+     - Runs T8 and T9 (records of the three-register slice), run Q1 (register counts by synthesis).
+
+The review of the merge change also found the ready rule, steady flow, recovery after a stall, packet
+order, back-pressure at the result port, throughput, the scan target, the partition's area and the
+outline sound. Two of its assumptions differ from the design without changing those results. The minimum
+core reset is four cycles, not one, and the partition's result queue held eight beats before the change,
+not six. Its assumption that the result slice reads the port stage's own count, with no register
+between, holds in the RTL. Its scan and area figures are estimates, and run Q1 gives them by synthesis.
+Its outline of about 417 x 261 um rests on the plan's estimates, while Q1's arithmetic from the die of
+T17 gives about 424 x 267 um, an aspect of about 1.59, which only the next layout of the top will
+settle.
