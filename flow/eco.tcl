@@ -21,6 +21,8 @@ proc extract_and_read { name } {
 }
 
 extract_and_read 6_2_route
+# The port budgets' reference register again, on the routed parasitics
+if { $reread_constraints } { read_sdc $::env(SDC) }
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [expr { 1e12 * $setup_before }] [expr { 1e12 * $hold_before }]]

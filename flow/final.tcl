@@ -28,4 +28,5 @@ if { [file exists $::env(FLOW_HOOKS)/extract_options.tcl] } { source $::env(FLOW
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
 write_spef $level_dir/6_final.spef
 read_spef $level_dir/6_final.spef
+if { $reread_constraints } { read_sdc $::env(SDC) }
 source $::env(FLOW_DIR)/report.tcl

@@ -14,9 +14,13 @@ set stage $::env(STAGE)
 global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
 
-# Repair on global-route parasitics, then route the touched nets again
+# Repair on global-route parasitics, then route the touched nets again. The constraints are read
+# again on those parasitics: the port budgets count from the register nearest the mean clock
+# arrival, and the one picked on placement's estimate sat 13 ps after the routed mean on run T29,
+# whose west stream inputs then read 145 ps short.
 global_route -start_incremental
 estimate_parasitics -global_routing
+if { $reread_constraints } { read_sdc $::env(SDC) }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

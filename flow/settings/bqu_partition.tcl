@@ -48,6 +48,8 @@ set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_terms {fakeram_256x64 clk}
 set sram_clock_cell BUFx4_ASAP7_75t_SL
+# Run P9 was signed off with the constraints read once a stage
+set reread_constraints 0
 set hold_margin 5
 # Endpoints left under this hold slack after the routed repair get a buffer each in the ECO
 # stage (ps); sign-off's extraction read hold 5.5 ps worse than the flow's on run P5

@@ -59,16 +59,13 @@ set bump_pad 20.0
 # column of bumps sees the same straps: three of each net under every pad
 set m9_width 2.0
 set m9_pitch 6.25
-# M7 pairs four times as dense as run T17's: the partitions' pins and the spine's cells reach
-# the top grid through M7 (estimates e1 and e5). Over the partitions the top routes on M7 alone,
-# and only north to south, so M7 has room to spare. M6 pairs stay on 10.8 um: on 5.4 um they
-# halved the table macros' drop in the estimate (e4) but took the M6 tracks on which the
-# partitions' wires cross the macros, and run T21's global route overflowed there (38 M6 edges,
-# setup -290.8 ps on the result bus).
+# M7 pairs twice as dense as run T17's: the partitions' pins and the spine's cells reach the top
+# grid through M7 (estimates d4 and e1). Pairs on 2.7 um (T22, T23) and M6 pairs on 5.4 um (T21)
+# overflowed global routing at the table macros, where the partitions' wires cross them.
 set m6_pitch 10.8
 set m7_pitch 5.4
-# M5 straps over the table macros meet every M4 rail of the macro along its length, not once
-# or twice as on the 5.4 um pitch of run T17
+# M5 straps over the table macros on T17's 5.4 um. On 0.54 and 1.08 um (T24, T27), which the
+# estimates favoured, detailed routing did not converge in the spine of the five-beat merge.
 set regfile_m5_pitch 5.4
 # M5 straps of the logic: pitch, width and spacing of each VSS and VDD pair. North pins keep
 # clear of them, whose vias reach M3 at the top row's rail. Straps of 0.216 um, whose via
@@ -95,7 +92,8 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.70
 # Sign-off's extraction read a port input 3.3 ps worse than the flow's (pts_tdata[32], +0.2 ps
-# in the flow and -3.1 ps at sign-off, run T15)
+# in the flow and -3.1 ps at sign-off, run T15). With 5 ps the narrower spine of run T25a ended
+# 76 ps short; 25 ps left 12 ps (T26).
 set setup_margin 25
 
 # Clock tree: estimated on M5 and routed from M4 up, SLVT buffers for a short insertion
@@ -108,6 +106,9 @@ set sram_clock_cell BUFx4_ASAP7_75t_SL
 # The result select drives the result bus to the east pins over 185 um of repeated wire, and
 # the output budget left it 12 ps short on a leaf (run T26)
 set early_clock_registers {u_res_port.select*}
+# Constraints read again once global routing's and the extraction's parasitics are in, so that
+# the port budgets count from the register nearest the mean arrival on them (grt, eco, final)
+set reread_constraints 1
 set hold_margin 5
 # Endpoints left under this hold slack after the routed repair get a buffer each in the ECO
 # stage (ps); sign-off's extraction read hold 5.5 ps worse than the flow's on run P5
