@@ -5,8 +5,9 @@ Crestview-BQU is delivered as one hardened block, ``bqu_top``, with its four par
 inside it. It has one supply (VDD and VSS), four clocks and three resets, and it sits between the memory
 fabric and the query producer on its west side and the result consumer on its east side. Its ports and
 registers are specified in the interface specification (*Crestview-BQU interface*), and these notes add
-what the chip needs to provide and to expect. Layout figures come from the partition's run P7 and the
-top's run T17, which is built on P7. Figures that rest on the SRAM macros are estimates, because the
+what the chip needs to provide and to expect. The outline and supply figures come from the partition's
+run P9 and the top's run T31, which is built on P9, and the clock, chain and MBIST figures from the first
+pass's P7 and T17. Neither top is signed off. Figures that rest on the SRAM macros are estimates, because the
 macros are abstract views with a typical timing view only (see Estimates below).
 
 Hand-off views
@@ -46,23 +47,24 @@ with any open item.
 Outline and pins
 ----------------
 
-The die is 432.432 x 263.790 um (run T17), and each partition 183.168 x 126.900 um (run P7). Signals use
+The die is 425.520 x 266.490 um (run T31), and each partition 185.328 x 128.250 um (run P9). Signals use
 M1 to M7 and the supply grid uses M8 and M9, so the chip routes no signals across the block. Point and
 query pins are at the west end of the horizontal channel through the middle of the block, result pins at
-its east end, and the clock, reset, ring, TAP and scan pins on the north edge above the spine. The top's
-supply grid and outline are being rebuilt, so the outline and the bump pattern below are those of T17 and
-will change.
+its east end, and the clock, reset, ring, TAP and scan pins on the north edge above the spine. The clock,
+chain and MBIST figures further down were measured on T17 with P7, the first pass's layouts, and have not
+been measured again on T31 and P9.
 
 Supply and IR drop
 ------------------
 
-The block has one supply, nominally 0.7 V, taken from a bump array over M8 and M9. On T17 the array has
-9 columns and 5 rows on a 50 um pitch, with the first column at x = 16 um and the first row at
-y = 32 um. VDD is in the even columns and VSS in the odd ones, which gives 25 VDD and 20 VSS bumps. Each
-pad is taken as 20 um square, and M9 lies in bands of 2 um straps under each bump column. The static IR
-budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
+The block has one supply, nominally 0.7 V, taken from a bump array over M8 and M9. On T31 the array has
+9 columns and 5 rows on a 50 um pitch, centred on the die (first column at x = 12.76 um, first row at
+y = 33.245 um), with VDD and VSS in a checkerboard: 23 VDD bumps, the four corners among them, and 22 VSS.
+Each pad is taken as 20 um square. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, so
+that every pad covers three straps of its net, and M8 interleaved 2 um straps on a 6 um pitch. The static
+IR budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
 
-.. list-table:: Static IR drop of T17, sign-off analysis
+.. list-table:: Static IR drop of T31, sign-off analysis
    :header-rows: 1
 
    * - Rail
@@ -70,18 +72,18 @@ budget of 3% starts at the bumps, so drop in the bumps and the package is the ch
      - Where
      - Budget of the top
    * - VDD
-     - 4.85% (one whole run read 4.01%)
-     - ``u_binning.g_table[1].u_ram.u_macro``
+     - 3.45%
+     - ``u_binning.g_table[0].u_ram.u_macro``
      - 1.6%
    * - VSS
-     - 5.53% (one whole run read 4.66%)
-     - ``u_binning.g_table[7].u_ram.u_macro``
+     - 2.68%
+     - ``u_binning.g_table[6].u_ram.u_macro``
      - 1.6%
 
-The drop is over budget, which leaves the top's sign-off open. The figures rest on the table macros'
-Liberty power (8.3 mW each, against the 2.0 mW of the requirements' estimate), on P7's power of 146.3 mW a
-partition, of which 115 mW are its SRAMs, and on T17's grid. The cause of the lower figures of the first
-whole run was not found. These drop figures will change with the rebuilt grid and outline.
+The drop is over budget, which leaves the top's sign-off open. The figures are estimates: they rest on
+the table macros' Liberty power (8.2 mW each, their clock pins running every cycle, against the 2.0 mW of
+the requirements' estimate), on P9's power of 98.5 mW a partition, and on the typical-only, abstract SRAM
+views. The partition's own drop is 0.46% on VDD and 0.47% on VSS (run P9) against its 0.8%.
 
 Clocks
 ------

@@ -313,6 +313,146 @@ router's fault count.
      - 30
      - 11,982
      - ``t18_p8_macro_clock_gates.rst``
+   * - P9
+     - ``bqu_partition``
+     - GDS, result queue of ten beats, aspect 1.445, whole sign-off PASS
+     - +4.4
+     - 0
+     - +4.3
+     - not recorded
+     - 0
+     - 9,165.7
+     - ``p9_t20_closure.rst``
+   * - T20
+     - ``bqu_top``
+     - GDS on T17's RTL, checkerboard grid d6
+     - +9.7
+     - 0
+     - -8.8
+     - 6 edges
+     - 33
+     - 11,680.6
+     - ``p9_t20_closure.rst``
+   * - T21
+     - ``bqu_top``
+     - global route, M6 on 5.4 um and M7 on 2.7 um
+     - -290.8
+     - -27,815.0
+     - -56.8
+     - 38 M6 edges
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T22
+     - ``bqu_top``
+     - global route, M7 on 2.7 um
+     - -251.6
+     - -662,995.1
+     - -97.9
+     - 174 edges
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T23
+     - ``bqu_top``
+     - global route, T22 with clear corridors
+     - -233.8
+     - -29,539.8
+     - -142.4
+     - 78 edges
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T24
+     - ``bqu_top``
+     - detailed route, M7 on 5.4 um, M5 over the table macros on 0.54 um
+     - -163.0
+     - -13,757.5
+     - -51.9
+     - 30 edges
+     - 3,921
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T25a
+     - ``bqu_top``
+     - GDS, M5 over the table macros on 5.4 um
+     - -76.4
+     - -1,945.8
+     - +6.1
+     - 4 edges
+     - 0
+     - 9,796.1
+     - ``p9_t20_closure.rst``
+   * - T26
+     - ``bqu_top``
+     - GDS, setup margin 25 ps
+     - -12.1
+     - -12.1
+     - +6.1
+     - 80 edges
+     - 0
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T27
+     - ``bqu_top``
+     - global route, M5 over the table macros on 1.08 um
+     - -250.1
+     - -24,542.0
+     - -71.2
+     - 7 edges
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T28
+     - ``bqu_top``
+     - GDS, result select clocked above its leaf, no M6 along the channel
+     - +6.9
+     - 0
+     - +6.1
+     - not recorded
+     - 0
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T29
+     - ``bqu_top``
+     - GDS, M6 along the channel again
+     - -160.6
+     - -1,582.2
+     - +6.2
+     - not recorded
+     - 419
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T30
+     - ``bqu_top``
+     - global route, port stages aligned to the mean clock arrival (no buffer inserted)
+     - -144.6
+     - -2,616.1
+     - +5.0
+     - not recorded
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
+   * - T31
+     - ``bqu_top``
+     - GDS, constraints read again on each stage's parasitics; sign-off of every check but DRC
+     - -41.4
+     - -436.5
+     - +6.1
+     - 4.1% of the die over 100%
+     - 17
+     - 9,727.8
+     - ``p9_t20_closure.rst``
+   * - T32
+     - ``bqu_top``
+     - global route, no M7 over the west mouth
+     - -447.1
+     - -15,317.9
+     - +5.3
+     - 4.2% of the die over 100%
+     - not run
+     - not recorded
+     - ``p9_t20_closure.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
