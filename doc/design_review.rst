@@ -189,7 +189,8 @@ the change. That text broke off in two places, in Result queue reservation and i
      - The limits charge Liberty power alone, with every macro clock running. That is above the
        specification's 3.0 and 2.0 mW, so a drop that passes sign-off also meets the
        specification's.
-     - ir in the whole sign-off at both levels (not yet run with these limits)
+     - ir in the sign-off at both levels with these limits: P9's whole run passes (0.46% and
+       0.47%); T31's reads 3.45% and 2.68% against 1.6%, listed open
    * - 16
      - Clock gates on the SRAM macros lower no figure that the specification asks for. At the
        specification's powers a macro counts the same gated or not, and MBIST opens every gate.
