@@ -3,6 +3,10 @@ EQUIVALENCE_DIR     ?= $(BUILD)/equivalence
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S  ?= 1200
 
+# free: registers related by the check's own search (mode replace); paired: register by register,
+# by the names that synthesis keeps (run E3)
+EQUIVALENCE_REGISTERS ?= free
+
 # Clocks, held inputs and reset by level
 bqu_partition_CLOCKS := clk_core
 bqu_partition_HELD   := scan_en: 0, test_mode: 0
@@ -30,7 +34,7 @@ define run_equivalence
 	RTL_FILES="$(abspath $(RTL_FILES))" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" CLOCKS="$($(1)_CLOCKS)" CONSTANTS="$($(1)_HELD)" \
 	RESET="$($(1)_RESET)" GOLDEN_X=$($(1)_GOLDEN_X) STAGES=$(BUILD)/$(1)/1_synth.stages SYNTH_STAMP=$(BUILD)/$(1)/stamps/synth \
-	THREADS=$(EQUIVALENCE_THREADS) WALL_S=$(EQUIVALENCE_WALL_S) $(3) \
+	THREADS=$(EQUIVALENCE_THREADS) WALL_S=$(EQUIVALENCE_WALL_S) REGISTERS=$(EQUIVALENCE_REGISTERS) $(3) \
 	tools/equivalence.sh
 endef
 

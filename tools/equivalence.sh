@@ -48,6 +48,18 @@ elif [ "$golden_x" != free ]; then
   exit 1
 fi
 
+# Under registers: paired each register of the reference pairs by name with its flip-flop
+registers=${REGISTERS:-free}
+naming=()
+case "$registers" in
+  free) ;;
+  paired)
+    python3 "$TOOLS_DIR/equivalence_reference.py" "$work/inputs/reference.v" "$work/inputs/paired.v"
+    mv "$work/inputs/paired.v" "$work/inputs/reference.v"
+    naming=(--register-names) ;;
+  *) echo "$LEVEL: registers: $registers is neither free nor paired" >&2; exit 1 ;;
+esac
+
 # Netlist without the scan outputs
 mutation=()
 if [ -n "${MUTATION:-}" ]; then
@@ -55,7 +67,7 @@ if [ -n "${MUTATION:-}" ]; then
   [ -n "${MUTATION_INSTANCE:-}" ] && mutation+=(--instance "$MUTATION_INSTANCE")
 fi
 python3 "$TOOLS_DIR/equivalence_netlist.py" "$NETLIST" "$work/inputs/netlist.v" \
-  --top "$LEVEL" "${removed[@]}" "${mutation[@]}"
+  --top "$LEVEL" "${removed[@]}" "${mutation[@]}" "${naming[@]}"
 sha256sum "$NETLIST" > "$work/netlist.sha256"
 
 # Synthesis stages as hints
@@ -76,7 +88,7 @@ list() { local out=""; for word in "$@"; do out+="${out:+, }'$word'"; done; echo
   echo "verilog_design1_top: $LEVEL"
   echo "verilog_design2_top: $LEVEL"
   echo "liberty_files: [$(list $LIBS)]"
-  echo "mode: replace"
+  if [ "$registers" = paired ]; then echo "registers: paired"; else echo "mode: replace"; fi
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(list $CLOCKS)]"

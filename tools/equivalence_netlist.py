@@ -4,6 +4,7 @@
 Outputs named by --remove-port become internal wires, to match a reference written without
 them. --invert-register-input puts an inverter in front of the D pin of one register, the first
 of the cell pattern or the first whose name matches --instance, which the check has to reject.
+--register-names prepares the copy for registers paired by name (tools/equivalence_reference.py).
 """
 import argparse
 import re
@@ -60,6 +61,31 @@ def invert_register_input(text, cell_pattern, name_pattern=None):
     return text
 
 
+def register_names(text):
+    # Flip-flops keep the name of their source bit behind a cell suffix, q[3]$_DFFE_PP_ for q[3]
+    instance = re.compile(r"^(\s*\w+\s+\\\S+?)\$_[A-Z0-9_]+_(\s)", re.M)
+    text, count = instance.subn(r"\1\2", text)
+
+    # A lockup latch only holds scan data for the next chain segment or a scan output, neither
+    # of which is compared with scan_en at 0, so a buffer stands in for it. It has no register
+    # of the RTL to pair with.
+    latch = re.compile(r"^(\s*)DLLx\d_ASAP7_75t_[RLS]+\s+(scan_lockup_\S+)\s*"
+                       r"\(\.CLK\([^()]*\),\s*\.D\(([^()]*)\),\s*\.Q\(([^()]*)\)\);", re.M)
+    latches = latch.findall(text)
+    for _, name, _, output in latches:
+        net = re.escape(output.strip())
+        readers = len(re.findall(r"\.\w+\(%s\)" % net, text)) - 1
+        scan_readers = len(re.findall(r"\.SI\(%s\)" % net, text))
+        scan_readers += len(re.findall(r"\sscan_out_buffer_\w+\s*\(\.A\(%s\)" % net, text))
+        if readers != scan_readers:
+            sys.exit(f"lockup latch {name} drives more than scan inputs and scan outputs")
+    text = latch.sub(lambda match: f"{match.group(1)}BUFx2_ASAP7_75t_R {match.group(2)} "
+                     f"(.A({match.group(3)}),\n    .Y({match.group(4)}));", text)
+    print(f"{count} flip-flops named after their source bits, {len(latches)} lockup latches "
+          f"taken as buffers")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -69,6 +95,7 @@ def main():
     parser.add_argument("--invert-register-input", metavar="CELL_PATTERN")
     parser.add_argument("--instance", metavar="NAME_PATTERN",
                         help="the first register of CELL_PATTERN whose name matches")
+    parser.add_argument("--register-names", action="store_true")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -77,6 +104,8 @@ def main():
         text = remove_port(text, arguments.top, port)
     if arguments.invert_register_input:
         text = invert_register_input(text, arguments.invert_register_input, arguments.instance)
+    if arguments.register_names:
+        text = register_names(text)
     with open(arguments.output, "w") as target:
         target.write(text)
 
