@@ -483,6 +483,16 @@ router's fault count.
      - 38
      - 11,978
      - ``e2_dispatch_x.rst``
+   * - E3
+     - ``bqu_top``
+     - equivalence of T31's final netlist with registers paired by name: proved in 8 to 10 s; dispatch self-test still undecided
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e3_dispatch_relation.rst``
    * - Q1
      - both levels
      - RTL: merge queues of five beats and partition result queues of ten, bench, mutants, synthesis and the partition's floorplan
@@ -511,8 +521,8 @@ where it matters, and name the landed commit that carries its change where one i
 Synthesis counts of both levels and of the partition at four lanes are in
 ``synthesis_counts.rst``. Function runs are in ``f1_function.rst``, ``f2_coverage.rst`` and
 ``f3_mutants.rst``, the gate-level checks in ``g1_gate_checks.rst``, the figure checks in
-``r1_figure_checks.rst``, the top's equivalence proof in ``e1_top_equivalence.rst`` and
-``e2_dispatch_x.rst``, flat timing with the top's own port references and clock skew across the
+``r1_figure_checks.rst``, the top's equivalence proof in ``e1_top_equivalence.rst``,
+``e2_dispatch_x.rst`` and ``e3_dispatch_relation.rst``, flat timing with the top's own port references and clock skew across the
 hierarchy in ``c1_flat_timing_and_skew.rst``, and the move of the merge's slack into the
 partitions in ``q1_merge_queues.rst``.
 
