@@ -142,6 +142,7 @@ set channel_bottom $partition_height
 set channel_top [expr { floor(($partition_height + $partition_channel) / $track_step + 1e-9) * $track_step }]
 set channel [expr { $channel_top - $channel_bottom }]
 proc snap_up { value step } { expr { ceil($value / $step - 1e-9) * $step } }
+proc snap_nearest { value step } { expr { round($value / $step) * $step } }
 
 # Macro pins are as wide as an M4 wire, so the router reaches them only on a track: the
 # macro moves by less than a track pitch until its pins' centres sit on M4 tracks
@@ -171,7 +172,9 @@ proc logic_regions { std_area } {
   set west [snap_up [expr { max([dict get $slice_area west] / $mouth_utilization / $channel, $mouth_min_width) }] 0.432]
   set east [snap_up [expr { max([dict get $slice_area east] / $mouth_utilization / $channel, $mouth_min_width) }] 0.432]
   set spine_logic [expr { $std_area - [dict get $slice_area west] - [dict get $slice_area east] }]
-  set spine [snap_up [expr { ($spine_logic / $utilization + $regfile_area) / $die_height }] 0.432]
+  # The nearest step: snapped up, the spine of the five-beat merge came out at 54.864 um for
+  # about 54.6, and the top at 64.32% against 66% +- 1.5 (run T31)
+  set spine [snap_nearest [expr { ($spine_logic / $utilization + $regfile_area) / $die_height }] 0.432]
   list $spine $west $east
 }
 
