@@ -72,7 +72,9 @@ for level in partition top; do
 done
 step equivalence_selftest make equivalence-selftest
 step equivalence_selftest_top make equivalence-selftest-top
-step equivalence_selftest_top_dispatch make equivalence-selftest-top-dispatch EQUIVALENCE_PROBE_WALL_S=300
+# Registers paired by name: the same listed miss ends in about a minute there, not 270 s (run E3)
+step equivalence_selftest_top_dispatch make equivalence-selftest-top-dispatch EQUIVALENCE_PROBE_WALL_S=300 \
+  EQUIVALENCE_REGISTERS=paired
 
 echo
 if [ "${failed}" -gt 0 ]; then
