@@ -453,6 +453,66 @@ router's fault count.
      - not run
      - not recorded
      - ``p9_t20_closure.rst``
+   * - T33
+     - ``bqu_top``
+     - GDS, no early clock, port nets on M4 to M7, repair at a higher area price, spine 54.432 um
+     - -97.1
+     - not recorded
+     - not recorded
+     - 4.3% of the die over 100%
+     - 3,053
+     - not recorded
+     - ``t33_t38_result_port.rst``
+   * - T34
+     - ``bqu_top``
+     - detailed route, as T33 with spine 54.864 um and the result port's registers nearer the mean
+     - -77.7
+     - -2,276.2
+     - +5.1
+     - not recorded
+     - 10,631
+     - not recorded
+     - ``t33_t38_result_port.rst``
+   * - T35
+     - ``bqu_top``
+     - detailed route, as T34 with spine 54.432 um and the layers held outside the spine only
+     - -71.7
+     - -592.5
+     - +1.4
+     - 4.6% of the die over 100%
+     - 2,539
+     - not recorded
+     - ``t33_t38_result_port.rst``
+   * - T36
+     - ``bqu_top``
+     - detailed route, no early clock, result port's registers nearer the mean, spine 54.432 um
+     - -57.4
+     - -1,711.1
+     - +5.2
+     - 4.5% of the die over 100%
+     - 2,573
+     - not recorded
+     - ``t33_t38_result_port.rst``
+   * - T37
+     - ``bqu_top``
+     - detailed route's first pass, T31's commit again
+     - -76.8
+     - as T31
+     - as T31
+     - 4.1% of the die over 100%
+     - not run to the end
+     - not recorded
+     - ``t33_t38_result_port.rst``
+   * - T38
+     - ``bqu_top``
+     - ECO, spine 54.432 um
+     - -68.3 (global route)
+     - not recorded
+     - not recorded
+     - 4.1% of the die over 100%
+     - 48 after the router
+     - not recorded
+     - ``t33_t38_result_port.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
