@@ -505,13 +505,13 @@ router's fault count.
      - ``t33_t38_result_port.rst``
    * - T38
      - ``bqu_top``
-     - ECO, spine 54.432 um
-     - -68.3 (global route)
-     - not recorded
-     - not recorded
+     - GDS, spine 54.432 um
+     - +18.7
+     - 0
+     - +6.0
      - 4.1% of the die over 100%
-     - 48 after the router
-     - not recorded
+     - 0
+     - 9,632.0
      - ``t33_t38_result_port.rst``
    * - F3
      - both levels

@@ -61,7 +61,7 @@ Runs
      - spine 54.432 um
      - as T31's flow
      - -68.3
-     - 48 after the router, ECO running at the time of writing
+     - 48 after the router, 0 after the ECO (flow setup +18.7 ps, hold +6.0 ps)
 
 The moved registers of T34 to T36 came within a few ps of the mean at the tree and at global
 routing (T34: select registers from 400 to 411 ps to 363 to 387 ps against a mean of 378 ps). The
@@ -86,8 +86,10 @@ Left
 ----
 
 T38 carries the narrower spine alone: utilization 64.91% (targets check), die 425.088 x
-266.490 um, aspect 1.595. The early clock stays, so the port-skew miss of T31 stays, and the
-result outputs and west inputs keep their T31 causes. The whole sign-off of T38 has not run.
+266.490 um, aspect 1.595. Its flow ends at setup +18.7 ps and hold +6.0 ps with no router fault
+(59,164 cells, 9,632.0 um2), against T31's -41.4 ps and 17 faults. The early clock stays, so the
+port-skew miss of T31 is expected to stay. The sign-off of T38 has not run, so its slack,
+clocks, routing and drop are not measured there.
 A register stage at the east mouth, as the plan's east slice has it, would move the 190 um of
 result wire into a register-to-register path. It changes the RTL and the latency count and was
 not tried.
