@@ -169,8 +169,6 @@ $(SCAN_DESCRIPTION)/bqu_partition_summary.tsv $(SCAN_DESCRIPTION)/bqu_partition_
 $(SCAN_DESCRIPTION)/bqu_top_summary.tsv $(SCAN_DESCRIPTION)/bqu_top_unscanned.tsv $(SCAN_DESCRIPTION)/test_modes.tsv: \
   $(SCAN_DESCRIPTION)/bqu_top.tsv ;
 
-# Every level from the committed sources to GDS, the sign-off command at each level, one run
-# at a time, and the project's own checks of the final layouts
 # Power sources of the top's drop analysis, made from the power-grid stage's bump sites; the
 # sign-off configuration includes the committed file, and CI compares it with a fresh one
 .PHONY: bump-sources bump-sources-check
@@ -182,11 +180,22 @@ bump-sources-check: $(BUILD)/bqu_top/3_pdn.odb flow/bump_sources.py
 	$(BUMP_SOURCES) > $(BUILD)/bqu_top/bumps.toml
 	cmp $(BUILD)/bqu_top/bumps.toml signoff/bqu_top_bumps.toml || { echo "signoff/bqu_top_bumps.toml is out of date: make bump-sources"; exit 1; }
 
-.PHONY: signoff
+# Every level from the committed sources to GDS, the sign-off command at each level, one run
+# at a time, and the project's own checks of the final layouts,
+# each one even when an earlier one fails
+.PHONY: signoff release
+SIGNOFF_FLAGS ?=
 signoff: handoff
-	signoff run signoff/bqu_partition.toml
-	signoff run signoff/bqu_top.toml
-	$(MAKE) routed-partition routed-top gatesim figures-partition figures-top flat-timing
+	rm -f $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_FLAGS) signoff/bqu_partition.toml || echo bqu_partition >> $(BUILD)/signoff.failed
+	signoff run $(SIGNOFF_FLAGS) signoff/bqu_top.toml || echo bqu_top >> $(BUILD)/signoff.failed
+	$(MAKE) -k routed-partition routed-top gatesim figures-partition figures-top flat-timing \
+	  || echo own checks >> $(BUILD)/signoff.failed
+	@! test -e $(BUILD)/signoff.failed || { echo "failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; }
+
+# A release is the same with the release bars and the figures recorded in runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # Every CI step, with a pass/fail count at the end
 .PHONY: ci
