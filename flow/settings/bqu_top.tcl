@@ -106,10 +106,6 @@ set sram_clock_cell BUFx4_ASAP7_75t_SL
 # The result select drives the result bus to the east pins over 185 um of repeated wire, and
 # the output budget left it 12 ps short on a leaf (run T26)
 set early_clock_registers {u_res_port.select*}
-# Sign-off held nine of them 36.3 ps ahead of the mean arrival against its port skew limit of
-# 33.3 ps (run T38); the ECO stage gives those over 30 ps ahead a buffer of their own
-set skew_patch_ps 30
-set skew_patch_cell BUFx2_ASAP7_75t_SL
 # Constraints read again once global routing's and the extraction's parasitics are in, so that
 # the port budgets count from the register nearest the mean arrival on them (grt, eco, final)
 set reread_constraints 1
