@@ -193,9 +193,9 @@ signoff: handoff
 	  || echo own checks >> $(BUILD)/signoff.failed
 	@! test -e $(BUILD)/signoff.failed || { echo "failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; }
 
-# A release is the same with the release bars and the figures recorded in runs/signoff.csv
+# A release is the same with the release bars, which hold the figures against runs/signoff.csv
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Every CI step, with a pass/fail count at the end
 .PHONY: ci
