@@ -51,15 +51,58 @@ proc hold_misses { threshold setup_room } {
   puts "eco: $tight endpoints under the hold threshold have under $setup_room ps of setup slack and get no buffer"
   lsort -unique $pins
 }
-set misses [hold_misses $hold_patch_slack $hold_patch_setup_room]
-puts [format "eco: %d endpoints with hold slack under %.1f ps get a buffer" [llength $misses] $hold_patch_slack]
-if { [llength $misses] > 0 } {
+# Early-clocked port registers that sign-off's port skew limit cannot take: those whose clock
+# arrives more than skew_patch_ps ahead of the register nearest the mean arrival get a buffer
+# of their own on the net above their leaf, one for each such net. The paths they launch then
+# lose that buffer's delay, and the hold buffers below are chosen after it.
+proc early_port_registers { } {
+  global early_clock_registers skew_patch_ps
+  set groups {}
+  if { ![info exists skew_patch_ps] || $early_clock_registers eq "" } { return $groups }
+  set reference [dict get [at_mean_arrival clk_core] -reference_pin]
+  set mean [get_property $reference arrival_max_rise]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if { ![string match $early_clock_registers $name] } { continue }
+    set early [expr { $mean - [get_property $pin arrival_max_rise] }]
+    if { $early > $skew_patch_ps } {
+      puts [format "eco: %s %.1f ps ahead of %s" $name $early [get_full_name $reference]]
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name
+    }
+  }
+  return $groups
+}
+set early_groups [early_port_registers]
+set misses {}
+if { [dict size $early_groups] == 0 } {
+  set misses [hold_misses $hold_patch_slack $hold_patch_setup_room]
+}
+if { [dict size $early_groups] > 0 || [llength $misses] > 0 } {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
   set touched {}
+
+  # Port skew
+  set skew_index 0
+  dict for {net pins} $early_groups {
+    set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $skew_patch_cell \
+      -buffer_name skew_patch_$skew_index -net_name skew_patch_net_$skew_index]
+    set buffer [$block findInst [get_full_name $buffer]]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} } { lappend touched [$iterm getNet] }
+    }
+    incr skew_index
+  }
+  if { $skew_index > 0 } {
+    puts "eco: $skew_index skew buffers on the nets above early port registers"
+    set misses [hold_misses $hold_patch_slack $hold_patch_setup_room]
+  }
+
+  # Hold
+  puts [format "eco: %d endpoints with hold slack under %.1f ps get a buffer" [llength $misses] $hold_patch_slack]
   set index 0
   foreach pin $misses {
     set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_patch_cell \
@@ -83,7 +126,7 @@ if { [llength $misses] > 0 } {
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter 24 -verbose 1
   extract_and_read 6_3_eco
-  puts [format "eco: %d hold buffers patched in, setup %.1f ps, hold %.1f ps" $index \
+  puts [format "eco: %d skew and %d hold buffers patched in, setup %.1f ps, hold %.1f ps" $skew_index $index \
     [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
 }
 

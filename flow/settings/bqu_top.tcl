@@ -106,6 +106,12 @@ set sram_clock_cell BUFx4_ASAP7_75t_SL
 # The result select drives the result bus to the east pins over 185 um of repeated wire, and
 # the output budget left it 12 ps short on a leaf (run T26)
 set early_clock_registers {u_res_port.select*}
+# Sign-off held nine of them 36.3 ps ahead of the mean arrival against its port skew limit of
+# 33.3 ps (run T38), which the flow's late arrivals read as 40 to 43 ps. The ECO stage gives
+# those over 36 ps ahead a buffer of their own on the net above. A BUFx2 there took eight of
+# them 37 ps later and left the outputs 12 ps short (T39); a BUFx6f takes about 20 ps (T40).
+set skew_patch_ps 36
+set skew_patch_cell BUFx6f_ASAP7_75t_SL
 # Constraints read again once global routing's and the extraction's parasitics are in, so that
 # the port budgets count from the register nearest the mean arrival on them (grt, eco, final)
 set reread_constraints 1
