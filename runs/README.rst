@@ -505,14 +505,34 @@ router's fault count.
      - ``t33_t38_result_port.rst``
    * - T38
      - ``bqu_top``
-     - GDS, spine 54.432 um
+     - GDS, spine 54.432 um; whole sign-off: drop and port skew open
      - +18.7
      - 0
      - +6.0
      - 4.1% of the die over 100%
      - 0
      - 9,632.0
-     - ``t33_t38_result_port.rst``
+     - ``t33_t38_result_port.rst``, ``t38_t40_signoff.rst``
+   * - T39
+     - ``bqu_top``
+     - GDS, T38 with a BUFx2 of their own for the early result-select registers in the ECO stage
+     - -12.0
+     - -158.7
+     - +5.2
+     - as T38
+     - 0
+     - 9,632.6
+     - ``t38_t40_signoff.rst``
+   * - T40
+     - ``bqu_top``
+     - GDS, T38 with a BUFx6f of their own for the nine early result-select registers; whole sign-off: drop open
+     - +8.8
+     - 0
+     - +6.0
+     - as T38
+     - 0
+     - 9,632.6
+     - ``t38_t40_signoff.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
