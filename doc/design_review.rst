@@ -190,7 +190,7 @@ the change. That text broke off in two places, in Result queue reservation and i
        specification's 3.0 and 2.0 mW, so a drop that passes sign-off also meets the
        specification's.
      - ir in the sign-off at both levels with these limits: P9's whole run passes (0.46% and
-       0.47%); T31's reads 3.45% and 2.68% against 1.6%, listed open
+       0.47%); T40's reads 3.76% and 2.69% against 1.6%, listed open
    * - 16
      - Clock gates on the SRAM macros lower no figure that the specification asks for. At the
        specification's powers a macro counts the same gated or not, and MBIST opens every gate.

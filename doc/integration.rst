@@ -6,8 +6,8 @@ inside it. It has one supply (VDD and VSS), four clocks and three resets, and it
 fabric and the query producer on its west side and the result consumer on its east side. Its ports and
 registers are specified in the interface specification (*Crestview-BQU interface*), and these notes add
 what the chip needs to provide and to expect. The outline and supply figures come from the partition's
-run P9 and the top's run T31, which is built on P9, and the clock, chain and MBIST figures from the first
-pass's P7 and T17. Neither top is signed off. Figures that rest on the SRAM macros are estimates, because the
+run P9 and the top's run T40, which is built on P9, and so do the clock figures. The top is not signed
+off: its static drop is the one open item. Figures that rest on the SRAM macros are estimates, because the
 macros are abstract views with a typical timing view only (see Estimates below).
 
 Hand-off views
@@ -47,24 +47,22 @@ with any open item.
 Outline and pins
 ----------------
 
-The die is 425.520 x 266.490 um (run T31), and each partition 185.328 x 128.250 um (run P9). Signals use
+The die is 425.088 x 266.490 um (run T40), and each partition 185.328 x 128.250 um (run P9). Signals use
 M1 to M7 and the supply grid uses M8 and M9, so the chip routes no signals across the block. Point and
 query pins are at the west end of the horizontal channel through the middle of the block, result pins at
-its east end, and the clock, reset, ring, TAP and scan pins on the north edge above the spine. The clock,
-chain and MBIST figures further down were measured on T17 with P7, the first pass's layouts, and have not
-been measured again on T31 and P9.
+its east end, and the clock, reset, ring, TAP and scan pins on the north edge above the spine.
 
 Supply and IR drop
 ------------------
 
-The block has one supply, nominally 0.7 V, taken from a bump array over M8 and M9. On T31 the array has
-9 columns and 5 rows on a 50 um pitch, centred on the die (first column at x = 12.76 um, first row at
+The block has one supply, nominally 0.7 V, taken from a bump array over M8 and M9. On T40 the array has
+9 columns and 5 rows on a 50 um pitch, centred on the die (first column at x = 12.544 um, first row at
 y = 33.245 um), with VDD and VSS in a checkerboard: 23 VDD bumps, the four corners among them, and 22 VSS.
 Each pad is taken as 20 um square. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, so
 that every pad covers three straps of its net, and M8 interleaved 2 um straps on a 6 um pitch. The static
 IR budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
 
-.. list-table:: Static IR drop of T31, sign-off analysis
+.. list-table:: Static IR drop of T40, sign-off analysis
    :header-rows: 1
 
    * - Rail
@@ -72,11 +70,11 @@ IR budget of 3% starts at the bumps, so drop in the bumps and the package is the
      - Where
      - Budget of the top
    * - VDD
-     - 3.45%
-     - ``u_binning.g_table[0].u_ram.u_macro``
+     - 3.76%
+     - ``u_binning.g_table[1].u_ram.u_macro``
      - 1.6%
    * - VSS
-     - 2.68%
+     - 2.69%
      - ``u_binning.g_table[6].u_ram.u_macro``
      - 1.6%
 
@@ -96,23 +94,24 @@ Clocks
      - Latency inside the block, SS corner
    * - ``clk_core``
      - 1.5 GHz (666.7 ps), from the same source as the three stream neighbours
-     - 146 ps to the partitions' clock pins and up to 432 ps to the top's registers and macros (T17). Each
-       partition adds 223 to 327 ps from its pin to its registers and macros (P7).
+     - From 141 ps to the partitions' clock pins, 326 to 381 ps to the top's registers and up to 400 ps
+       to its macros (T40). Each partition adds 205 to 278 ps from its pin to its registers and macros (P9).
    * - ``clk_ring``
      - 200 MHz, the register ring's clock, asynchronous to ``clk_core``
-     - 123 to 148 ps (T17)
+     - 98 to 101 ps (T40)
    * - ``tck``
      - Up to 50 MHz, from the chip-level TAP
-     - 129 to 156 ps (T17)
+     - 131 to 135 ps (T40)
    * - ``scan_clk``
      - 100 MHz from the tester in test mode. It can be held low in functional use.
-     - 158 ps to the partitions' clock pins and up to 500 ps to the top's registers (T17), plus the
+     - From 154 ps to the partitions' clock pins and 340 to 433 ps to the top's registers (T40), plus the
        partitions' own trees
 
 The latencies were read on the final databases with their extracted parasitics and propagated clocks. The
 chip-level clock tree should balance to the ``clk_core`` figure, because the stream budgets below are
-taken from the pin. ``clk_core`` skew inside the block is larger than its 50 ps goal (243 ps on timed
-paths on T17, most of it between the top's registers and the partitions' clock pins), and the block's
+taken from the pin. ``clk_core`` skew inside the block is larger than its 50 ps goal (253 ps on timed
+paths at the top's own level on T40, between the top's registers and the partitions' clock pins, and
+140 ps in the flat design), and the block's
 own timing accounts for it.
 
 Resets
@@ -290,7 +289,7 @@ to 5 run through ``u_part0``, 6 to 11 through ``u_part1``, 12 to 17 through ``u_
 ``scan_out[k]``. The scan flops have only an inverting output, so a chain inverts when its flops and the
 inverters on its path add up to an odd number.
 
-.. list-table:: Chains of T17 with P7
+.. list-table:: Chains of T40 with P9
    :header-rows: 1
 
    * - Chains
@@ -298,33 +297,38 @@ inverters on its path add up to an odd number.
      - Lockup latches
      - Inverting
    * - 0, 2, 4 of each partition (0, 2, 4, 6, ... 22)
-     - 2,098
+     - 2,184
      - 1, at the chain's end, clocked by the partition's ``clk_core``
      - no
    * - 1, 3, 5 of each partition (1, 3, 5, 7, ... 23)
-     - 2,099
+     - 2,185
      - 1, at the chain's end
      - yes
-   * - 24, 29
-     - 2,128
-     - none
+   * - 24
+     - 1,742
+     - 1, between ``clk_core`` (flops 0 to 1,644) and ``clk_ring`` (1,645 to 1,741)
      - no
    * - 25
-     - 2,129
-     - 1, between ``clk_core`` (flops 0 to 1,982) and ``clk_ring`` (1,983 to 2,128)
+     - 1,743
+     - 1, between ``clk_core`` (flops 0 to 1,583) and ``clk_ring`` (1,584 to 1,742)
      - yes
    * - 26
-     - 2,128
-     - 1, between ``clk_core`` (flops 0 to 2,008) and ``clk_ring`` (2,009 to 2,127)
+     - 1,742
+     - 1, between ``clk_core`` (flops 0 to 1,732) and ``clk_ring`` (1,733 to 1,741)
      - no
    * - 27, 28, 30, 31
-     - 2,129
+     - 1,743
      - none
      - yes
+   * - 29
+     - 1,742
+     - none
+     - no
 
-A pattern shifts in 2,129 ``scan_clk`` cycles, 21.3 us at 10 ns. The design rule that no top chain is
-longer than the shortest partition chain is not met on T17 (2,129 against 2,098 flops). The partition
-chains pass 4 to 14 inverters that repair placed on their paths, and the top's chains pass none.
+A pattern shifts in 2,185 ``scan_clk`` cycles, 21.9 us at 10 ns. No top chain is longer than the
+shortest partition chain (1,743 against 2,184 flops). The partition chains pass 8 to 22 inverters that
+repair placed on their paths, and the top's chains pass none. The table was read from the chain
+description of T38, whose chains the ECO stage of T40 leaves unchanged.
 
 The chain description is generated from the final databases by ``make chain-descriptions`` into the
 ``scan_description`` folder of the build folder, and the gate-level scan check reads it. It holds:
@@ -382,7 +386,7 @@ Every macro is tested at once with March C- (``w0; up r0 w1; up r1 w0; down r0 w
 1.5 GHz, by an engine in each partition and one for the eight offset-table macros. To run it:
 
 1. Load MBIST_RUN. This clears the status that the TAP holds and requests the run.
-2. Stay in Run-Test/Idle for at least 2 us. On the netlists of T17 and P7, done rose 2,577 ``clk_core``
+2. Stay in Run-Test/Idle for at least 2 us. On the final netlists of T38 and P9 (and earlier of T17 and P7), done rose 2,577 ``clk_core``
    cycles (1.72 us) after the ``tck`` edge that loaded MBIST_RUN, and the TAP held the finished status
    89 ``tck`` cycles (1.78 us at 50 MHz) after it. These counts include the synchronizers.
 3. Load MBIST_STATUS and shift out its 73 bits. ``done`` is 1 once every engine has finished, and a pass

@@ -780,8 +780,8 @@ simulation, is below the query window's at each level (``make figures-power-part
 The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
 and VSS, and each partition under about 10.
 
-The bump array as laid out (run T31): 9 columns by 5 rows on the 50 um pitch, centred on the
-425.5 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
+The bump array as laid out (run T40): 9 columns by 5 rows on the 50 um pitch, centred on the
+425.1 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
 20 um square, and the drop analysis feeds each bump at points on the M9 straps of its net under its
 pad. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, an eighth of the bump
 pitch, so that every pad covers three straps of its own net and current reaches a point from the
@@ -795,9 +795,10 @@ M7 that the estimates favoured and global routing could not take in the spine of
 merge (runs T21 to T27).
 
 On T17's layout the sign-off analysis read 4.85% on VDD and 5.53% on VSS with the limits of the first
-pass, and 3.27% and 3.84% on the charges above with the partitions uncharged. On T31 it reads 3.45% on
-VDD and 2.68% on VSS, worst at the table macros (logic 2.41% and 2.32%, partition pins 1.87% and
-1.69%), so the top's 1.6% is missed. The partition's own drop is 0.46% and 0.47% on P9, against its
+pass, and 3.27% and 3.84% on the charges above with the partitions uncharged. On T40 it reads 3.76% on
+VDD and 2.69% on VSS, worst at the table macros (logic 2.99% and 2.18%, partition pins 1.86% and
+1.64%), so the top's 1.6% is missed. A run on T38 that found no finished partition run charged
+the partitions nothing and read 3.27% and 2.48% (run record of T38 to T40). The partition's own drop is 0.46% and 0.47% on P9, against its
 0.8%. The table macros' current reaches the grid through two M5 straps a net, and the denser straps
 that would carry it took the routing tracks of the partitions' wires over the macros (run record of
 P9 and T20 to T31).
@@ -1017,8 +1018,8 @@ simulation, is below the query window's at each level (``make figures-power-part
 The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
 and VSS, and each partition under about 10.
 
-The bump array as laid out (run T31): 9 columns by 5 rows on the 50 um pitch, centred on the
-425.5 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
+The bump array as laid out (run T40): 9 columns by 5 rows on the 50 um pitch, centred on the
+425.1 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
 20 um square, and the drop analysis feeds each bump at points on the M9 straps of its net under its
 pad. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, an eighth of the bump
 pitch, so that every pad covers three straps of its own net and current reaches a point from the
@@ -1070,15 +1071,15 @@ the run that made it.
      - 76,358 cells, 11,696 um2 (run T17)
    * - Measured, five-beat merge
      - 55,380 cells, 9,166 um2, 185.328 x 128.250 um (run P9)
-     - 60,760 cells, 9,728 um2, die 425.520 x 266.490 um (run T31)
+     - 59,170 cells, 9,633 um2, die 425.088 x 266.490 um (run T40)
 
 The partition outline of 24,190 um2 less its macros leaves 12,960 um2, which puts the estimate at 65.6%
 as utilization is defined. The spine needs 6,800 + 2,250 um2 over the die height of 262 um, about 35 um.
 The die is then 2 x 192 + 35 = 419 um wide and 2 x 126 + 10 = 262 um tall, a ratio of 1.60.
 
 As laid out since the merge's queues moved into the partitions, the partition's aspect of 1.445
-gives a die of 23,768 um2 (at most 24,000 by the outline goal) and the top a spine of 54.9 um, a die
-of 113,398 um2 (at most 115,500) and a ratio of 1.597 (runs P9 and T31).
+gives a die of 23,768 um2 (at most 24,000 by the outline goal) and the top a spine of 54.432 um, a die
+of 113,282 um2 (at most 115,500) and a ratio of 1.595 (runs P9 and T40).
 
 The real placement density is higher, because halos and pin channels are counted as free area. A halo of
 ``h`` around a 16.72 x 42.0 um macro takes ``2h(16.72 + 42.0) + 4h^2``, which is 121 um2 at 1 um. With a
