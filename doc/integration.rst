@@ -328,7 +328,7 @@ inverters on its path add up to an odd number.
 A pattern shifts in 2,185 ``scan_clk`` cycles, 21.9 us at 10 ns. No top chain is longer than the
 shortest partition chain (1,743 against 2,184 flops). The partition chains pass 8 to 22 inverters that
 repair placed on their paths, and the top's chains pass none. The table was read from the chain
-description of T38, whose chains the ECO stage of T40 leaves unchanged.
+description that ``make chain-descriptions`` wrote for T40 in the release run.
 
 The chain description is generated from the final databases by ``make chain-descriptions`` into the
 ``scan_description`` folder of the build folder, and the gate-level scan check reads it. It holds:
@@ -386,7 +386,7 @@ Every macro is tested at once with March C- (``w0; up r0 w1; up r1 w0; down r0 w
 1.5 GHz, by an engine in each partition and one for the eight offset-table macros. To run it:
 
 1. Load MBIST_RUN. This clears the status that the TAP holds and requests the run.
-2. Stay in Run-Test/Idle for at least 2 us. On the final netlists of T38 and P9 (and earlier of T17 and P7), done rose 2,577 ``clk_core``
+2. Stay in Run-Test/Idle for at least 2 us. On the final netlists of T40 and P9 (release 1.0), done rose 2,577 ``clk_core``
    cycles (1.72 us) after the ``tck`` edge that loaded MBIST_RUN, and the TAP held the finished status
    89 ``tck`` cycles (1.78 us at 50 MHz) after it. These counts include the synchronizers.
 3. Load MBIST_STATUS and shift out its 73 bits. ``done`` is 1 once every engine has finished, and a pass

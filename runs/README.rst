@@ -533,6 +533,16 @@ router's fault count.
      - 0
      - 9,632.6
      - ``t38_t40_signoff.rst``
+   * - R1
+     - both levels
+     - release 1.0: ``make release`` on a clean checkout of ``5db46b7`` (P9 and T40)
+     - +3.8 and +32.4 at sign-off
+     - 0
+     - +4.5 and +2.2 at sign-off
+     - n/a
+     - 0
+     - 9,104.2 and 9,633.6
+     - ``r1_release.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
