@@ -5,10 +5,14 @@
 // broadcasts the write to the partitions. The table is cleared after a reset and after
 // every query phase. Points of one cell in consecutive cycles see each other's increments
 // through a forwarding path, because a table write lands five cycles after its read.
+// Each register group without a reset is clocked through a gate of its own, enabled by the
+// group's own load condition and throughout the core reset; the table macros' write clocks
+// run only in cycles that write.
 module bqu_binning (
   input  logic             clk,
   input  logic             reset,
   input  logic             core_reset,
+  input  logic             scan_en,
 
   // Point stream from the west slice
   input  logic             pts_valid,
@@ -39,6 +43,7 @@ module bqu_binning (
   input  logic [7:0]       table_ren,
   input  logic [7:0][6:0]  table_raddr,
   output logic [7:0][63:0] table_rdata,
+  input  logic             table_load,
 
   // Write broadcast, one register copy per partition
   output logic [3:0]       wr_valid,
@@ -229,6 +234,25 @@ module bqu_binning (
   logic [7:0][6:0]  macro_raddr;
   logic [7:0][63:0] macro_rdata;
 
+  // Gated clocks of the register groups
+  logic frame_clk;
+  logic p1_clk;
+  logic s0_clk;
+  logic m_clk;
+  logic t_clk;
+  logic rdata_clk;
+  logic f_clk;
+  logic w_clk;
+  logic h2_clk;
+  logic h3_clk;
+  logic q1_clk;
+  logic q2_clk;
+  logic q3_clk;
+  logic q4_clk;
+  logic write_clk;
+  logic bc_clk;
+  logic copy_clk;
+
   // Stage A
   assign beat_pass     = pts_user[0];
   assign scatter_phase = phase == PHASE_SCATTER;
@@ -417,8 +441,16 @@ module bqu_binning (
     end
   end
 
-  // Frame configuration, taken at the frame start
-  always_ff @(posedge clk) begin
+  // Frame configuration, taken at the frame start. The gates of this group and of P1 open on
+  // every beat taken, of which the frame's start and the accepted beats are a part.
+  bqu_clock_gate u_frame_gate (
+    .clk      (clk),
+    .enable   (take || reset || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (reset) begin
       frame_origin_x   <= '0;
       frame_origin_y   <= '0;
@@ -443,7 +475,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_p1_gate (
+    .clk      (clk),
+    .enable   (take || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
     p1_scatter  <= scatter_phase;
     p1_origin_x <= origin_x;
     p1_origin_y <= origin_y;
@@ -500,7 +539,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_s0_gate (
+    .clk      (clk),
+    .enable   (p1_valid || phase == PHASE_PREFIX || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
     s0_scatter <= p1_scatter;
     s0_data    <= p1_data;
     if (phase == PHASE_PREFIX) begin
@@ -527,7 +573,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_m_gate (
+    .clk      (clk),
+    .enable   (s0_valid || s0_prefix || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
     m_scatter <= s0_scatter;
     m_word    <= s0_word;
     m_field   <= s0_field;
@@ -546,12 +599,31 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_t_gate (
+    .clk      (clk),
+    .enable   (m_valid || m_prefix || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(t_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
     t_scatter   <= m_scatter;
     t_word      <= m_word;
     t_field     <= m_field;
     t_macro     <= m_macro;
     t_data      <= m_data;
+  end
+
+  // Table words, loaded in the cycle after a read: one of pass 1, the prefix or pass 2 (stage
+  // M), or one of the dispatcher's (its table_load)
+  bqu_clock_gate u_rdata_gate (
+    .clk      (clk),
+    .enable   (m_valid || m_prefix || table_load || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     table_rdata <= macro_rdata;
   end
 
@@ -587,7 +659,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_f_gate (
+    .clk      (clk),
+    .enable   (t_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(f_clk)
+  );
+
+  always_ff @(posedge f_clk) begin
     f_scatter <= t_scatter;
     f_cell    <= t_cell;
     f_macro   <= t_macro;
@@ -612,11 +691,38 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_w_gate (
+    .clk      (clk),
+    .enable   (f_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(w_clk)
+  );
+
+  bqu_clock_gate u_h2_gate (
+    .clk      (clk),
+    .enable   (w_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(h2_clk)
+  );
+
+  bqu_clock_gate u_h3_gate (
+    .clk      (clk),
+    .enable   (h2_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(h3_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     w_cell   <= f_cell;
     w_value  <= f_next;
+  end
+
+  always_ff @(posedge h2_clk) begin
     h2_cell  <= w_cell;
     h2_value <= w_value;
+  end
+
+  always_ff @(posedge h3_clk) begin
     h3_cell  <= h2_cell;
     h3_value <= h2_value;
   end
@@ -642,16 +748,50 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_q1_gate (
+    .clk      (clk),
+    .enable   (t_prefix || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(q1_clk)
+  );
+
+  bqu_clock_gate u_q2_gate (
+    .clk      (clk),
+    .enable   (q1_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(q2_clk)
+  );
+
+  bqu_clock_gate u_q3_gate (
+    .clk      (clk),
+    .enable   (q2_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(q3_clk)
+  );
+
+  bqu_clock_gate u_q4_gate (
+    .clk      (clk),
+    .enable   (q3_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(q4_clk)
+  );
+
+  always_ff @(posedge q1_clk) begin
     q1_word <= t_word;
     for (int f = 0; f < 4; f++) begin
       q1_count[f] <= t_word_data[16 * f +: 13];
     end
+  end
+
+  always_ff @(posedge q2_clk) begin
     q2_word    <= q1_word;
     q2_count0  <= q1_count[0];
     q2_sum01   <= q1_count[0] + q1_count[1];
     q2_count2  <= q1_count[2];
     q2_sum23   <= q1_count[2] + q1_count[3];
+  end
+
+  always_ff @(posedge q3_clk) begin
     q3_word    <= q2_word;
     q3_prefix1 <= q2_count0;
     q3_prefix2 <= q2_sum01;
@@ -659,7 +799,7 @@ module bqu_binning (
     q3_total   <= q2_sum01 + q2_sum23;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge q4_clk) begin
     q4_word <= q3_word;
     q4_out0 <= running;
     q4_out1 <= running + q3_prefix1;
@@ -682,7 +822,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (phase == PHASE_CLEAR || q4_valid || f_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (phase == PHASE_CLEAR) begin
       write_address <= clear_count[6:0];
       write_data    <= '0;
@@ -707,7 +854,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_bc_gate (
+    .clk      (clk),
+    .enable   ((f_valid && f_scatter) || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(bc_clk)
+  );
+
+  always_ff @(posedge bc_clk) begin
     bc_slot <= f_base[11:0];
     bc_data <= f_data;
   end
@@ -721,7 +875,14 @@ module bqu_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bqu_clock_gate u_copy_gate (
+    .clk      (clk),
+    .enable   (bc_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     for (int p = 0; p < 4; p++) begin
       wr_slot[p] <= bc_slot;
       wr_data[p] <= bc_data;
@@ -736,6 +897,7 @@ module bqu_binning (
     bqu_sram_128x64_2p u_ram (
       .clk        (clk),
       .reset      (core_reset),
+      .scan_en    (scan_en),
       .ren        (macro_ren[m]),
       .raddr      (macro_raddr[m]),
       .rdata      (macro_rdata[m]),

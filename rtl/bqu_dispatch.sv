@@ -2,10 +2,14 @@
 // in three read cycles, one dy group a cycle (the table interleave puts the six reads of a
 // group on six different macros). The row ranges are resolved into an entry of a three-deep
 // queue, and entries are dealt one a beat to partitions 0, 1, 2, 3, 0, ... under the
-// partitions' flow control. The unit also decides when the query phase is over.
+// partitions' flow control. The unit also decides when the query phase is over. Register
+// groups without a reset are clocked through gates of their own, enabled by each group's own
+// load condition and throughout the core reset.
 module bqu_dispatch (
   input  logic              clk,
   input  logic              reset,
+  input  logic              core_reset,
+  input  logic              scan_en,
 
   // Centroid stream from the west slice
   input  logic              qry_valid,
@@ -28,6 +32,7 @@ module bqu_dispatch (
   output logic [7:0]        table_ren,
   output logic [7:0][6:0]   table_raddr,
   input  logic [7:0][63:0]  table_rdata,
+  output logic              table_load,
 
   // Partition queries, registered at the pins
   output logic [3:0]        part_qry_valid,
@@ -40,6 +45,17 @@ module bqu_dispatch (
 );
 
   localparam int ENTRIES = 3;
+
+  // Gated clocks of the register groups
+  logic                    cell_clk;
+  logic                    plan_clk;
+  logic                    r1_clk;
+  logic                    r2_clk;
+  logic                    r3_clk;
+  logic                    s_clk;
+  logic [ENTRIES-1:0]      data_clk;
+  logic [ENTRIES-1:0][2:0] rows_clk;
+  logic [3:0]              deal_clk;
 
   // Input classification
   logic        frame_match;
@@ -263,13 +279,18 @@ module bqu_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (i_release) begin
-      c_data   <= i_data;
-      c_cell_x <= cell_x;
-      c_cell_y <= cell_y;
-      c_cell_z <= cell_z;
-    end
+  bqu_clock_gate u_cell_gate (
+    .clk      (clk),
+    .enable   (i_release || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    c_data   <= i_data;
+    c_cell_x <= cell_x;
+    c_cell_y <= cell_y;
+    c_cell_z <= cell_z;
   end
 
   // Row plan. Row r = 3 (dz + 1) + (dy + 1) covers x from cx - 1 to cx + 1 cut to the grid.
@@ -342,18 +363,26 @@ module bqu_dispatch (
     end
   end
 
+  bqu_clock_gate u_plan_gate (
+    .clk      (clk),
+    .enable   (p_load || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    p_data         <= c_data;
+    p_row_valid    <= plan_row_valid;
+    p_start_needed <= plan_start_needed;
+    p_start_macro  <= plan_start_macro;
+    p_start_addr   <= plan_start_addr;
+    p_start_field  <= plan_start_field;
+    p_end_macro    <= plan_end_macro;
+    p_end_addr     <= plan_end_addr;
+    p_end_field    <= plan_end_field;
+  end
+
   always_ff @(posedge clk) begin
-    if (p_load) begin
-      p_data         <= c_data;
-      p_row_valid    <= plan_row_valid;
-      p_start_needed <= plan_start_needed;
-      p_start_macro  <= plan_start_macro;
-      p_start_addr   <= plan_start_addr;
-      p_start_field  <= plan_start_field;
-      p_end_macro    <= plan_end_macro;
-      p_end_addr     <= plan_end_addr;
-      p_end_field    <= plan_end_field;
-    end
     if (allocate) begin
       p_entry <= write_pointer;
     end
@@ -423,9 +452,42 @@ module bqu_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read addresses and the read metadata, loaded with each read issued and passed on with it
+  bqu_clock_gate u_r1_gate (
+    .clk      (clk),
+    .enable   (p_issue || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(r1_clk)
+  );
+
+  bqu_clock_gate u_r2_gate (
+    .clk      (clk),
+    .enable   (r1_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(r2_clk)
+  );
+
+  bqu_clock_gate u_r3_gate (
+    .clk      (clk),
+    .enable   (r2_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(r3_clk)
+  );
+
+  bqu_clock_gate u_s_gate (
+    .clk      (clk),
+    .enable   (r3_valid || core_reset),
+    .scan_en  (scan_en),
+    .gated_clk(s_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
     table_raddr <= raddr_next;
   end
+
+  // The words read at the edge that set r2_valid are loaded into the table's output register
+  // at the next
+  assign table_load = r2_valid;
 
   // Read metadata pipeline
   always_ff @(posedge clk) begin
@@ -442,19 +504,25 @@ module bqu_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge r1_clk) begin
     r1_group <= p_group;
     r1_entry <= issue_entry;
     r1_row_valid    <= group_row_valid;
     r1_start_needed <= group_start_needed;
     r1_macro        <= request_macro;
     r1_field        <= request_field;
+  end
+
+  always_ff @(posedge r2_clk) begin
     r2_group        <= r1_group;
     r2_entry        <= r1_entry;
     r2_row_valid    <= r1_row_valid;
     r2_start_needed <= r1_start_needed;
     r2_macro        <= r1_macro;
     r2_field        <= r1_field;
+  end
+
+  always_ff @(posedge r3_clk) begin
     r3_group        <= r2_group;
     r3_entry        <= r2_entry;
     r3_row_valid    <= r2_row_valid;
@@ -464,7 +532,7 @@ module bqu_dispatch (
   end
 
   // Stage S: offsets out of the registered table words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s_clk) begin
     logic [63:0] word;
     s_group        <= r3_group;
     s_entry        <= r3_entry;
@@ -529,14 +597,31 @@ module bqu_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate && write_pointer == 2'(e)) begin
-        entry_data[e] <= p_data;
-      end
-      if (s_valid && s_entry == 2'(e)) begin
+  // Each entry's centroid is loaded when the entry is allocated, and each of its three row
+  // groups (dy) when that group's offsets are resolved
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    bqu_clock_gate u_data_gate (
+      .clk      (clk),
+      .enable   ((allocate && write_pointer == 2'(e)) || core_reset),
+      .scan_en  (scan_en),
+      .gated_clk(data_clk[e])
+    );
+
+    always_ff @(posedge data_clk[e]) begin
+      entry_data[e] <= p_data;
+    end
+
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      bqu_clock_gate u_rows_gate (
+        .clk      (clk),
+        .enable   ((s_valid && s_entry == 2'(e) && s_group == 2'(g)) || core_reset),
+        .scan_en  (scan_en),
+        .gated_clk(rows_clk[e][g])
+      );
+
+      always_ff @(posedge rows_clk[e][g]) begin
         for (int j = 0; j < 3; j++) begin
-          entry_rows[e][3 * j + int'(s_group)] <= {resolved_end[j], resolved_start[j]};
+          entry_rows[e][3 * j + g] <= {resolved_end[j], resolved_start[j]};
         end
       end
     end
@@ -567,11 +652,16 @@ module bqu_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (deal && deal_target == 2'(p)) begin
-        part_qry_data[p] <= {head_rows, frame_error, head_data};
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_deal
+    bqu_clock_gate u_deal_gate (
+      .clk      (clk),
+      .enable   ((deal && deal_target == 2'(p)) || core_reset),
+      .scan_en  (scan_en),
+      .gated_clk(deal_clk[p])
+    );
+
+    always_ff @(posedge deal_clk[p]) begin
+      part_qry_data[p] <= {head_rows, frame_error, head_data};
     end
   end
 

@@ -1,7 +1,10 @@
-// 128x64 two-port register file with its March C- request mux and compare
+// 128x64 two-port register file with its March C- request mux and compare. The write clock
+// runs only in cycles whose edge writes (the registered write enable, or MBIST's), and
+// throughout the core reset; the read clock runs free.
 module bqu_sram_128x64_2p (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -69,6 +72,17 @@ module bqu_sram_128x64_2p (
   assign macro_wdata = test_active ? {64{test_wbit}} : wdata;
   assign macro_wmask = test_active ? {64{1'b1}} : wmask;
 
+  // Write clock gate, enabled by the write request that the next edge carries out. The layout
+  // gives it a cell strong enough to drive the pin beside it.
+  logic write_clk;
+
+  bqu_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (macro_wen || reset),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
     .rdata_out(rdata),
     .raddr_in (macro_raddr),
@@ -78,7 +92,7 @@ module bqu_sram_128x64_2p (
     .wdata_in (macro_wdata),
     .wmask_in (macro_wmask),
     .wen_in   (macro_wen),
-    .wclk     (clk)
+    .wclk     (write_clk)
   );
 
   // Read compare, one cycle after the read, then a sticky flag

@@ -290,6 +290,7 @@ module bqu_top (
   logic [7:0]          table_ren;
   logic [7:0][6:0]     table_raddr;
   logic [7:0][63:0]    table_rdata;
+  logic                table_load;
   logic [3:0]          part_wr_valid;
   logic [3:0][11:0]    part_wr_slot;
   logic [3:0][63:0]    part_wr_data;
@@ -306,6 +307,7 @@ module bqu_top (
     .clk             (clk),
     .reset           (func_reset),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .pts_valid       (pts_valid),
     .pts_ready       (pts_ready),
     .pts_data        (pts_beat[63:0]),
@@ -328,6 +330,7 @@ module bqu_top (
     .table_ren       (table_ren),
     .table_raddr     (table_raddr),
     .table_rdata     (table_rdata),
+    .table_load      (table_load),
     .wr_valid        (part_wr_valid),
     .wr_slot         (part_wr_slot),
     .wr_data         (part_wr_data),
@@ -354,6 +357,8 @@ module bqu_top (
   bqu_dispatch u_dispatch (
     .clk             (clk),
     .reset           (func_reset),
+    .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .qry_valid       (qry_valid),
     .qry_ready       (qry_ready),
     .qry_data        (qry_beat[63:0]),
@@ -370,6 +375,7 @@ module bqu_top (
     .table_ren       (table_ren),
     .table_raddr     (table_raddr),
     .table_rdata     (table_rdata),
+    .table_load      (table_load),
     .part_qry_valid  (part_qry_valid),
     .part_qry_data   (part_qry_data),
     .part_qry_ready  (part_qry_ready),
