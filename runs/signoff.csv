@@ -12,7 +12,7 @@ bqu_partition,excepted_endpoints,0
 bqu_partition,exceptions,2
 bqu_partition,hold_slack_ns,0.004542
 bqu_partition,period_ns,0.6667
-bqu_partition,power_mw,98.4927
+bqu_partition,power_mw,98.4683
 bqu_partition,setup_slack_ns,0.003755
 bqu_partition,synth_cells,44961
 bqu_partition,timed_endpoints,124256
