@@ -55,16 +55,30 @@ proc hold_misses { threshold setup_room } {
 # arrives more than skew_patch_ps ahead of the register nearest the mean arrival get a buffer
 # of their own on the net above their leaf, one for each such net. The paths they launch then
 # lose that buffer's delay, and the hold buffers below are chosen after it.
+# A clock pin's arrival as sign-off takes it for port skew: the mean of its early and late
+# arrival of clk_core in one corner
+proc mean_arrival { pin scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
+    error "eco: no clk_core arrival at [get_full_name $pin]"
+  }
+  expr { ($early + $late) / 2.0 }
+}
+
 proc early_port_registers { } {
   global early_clock_registers skew_patch_ps
   set groups {}
   if { ![info exists skew_patch_ps] || $early_clock_registers eq "" } { return $groups }
   set reference [dict get [at_mean_arrival clk_core] -reference_pin]
-  set mean [get_property $reference arrival_max_rise]
+  foreach scene {slow fast} {
+    set mean($scene) [mean_arrival $reference $scene]
+  }
   foreach pin [get_pins -hierarchical */CLK] {
     set name [get_full_name $pin]
     if { ![string match $early_clock_registers $name] } { continue }
-    set early [expr { $mean - [get_property $pin arrival_max_rise] }]
+    set early [tcl::mathfunc::max {*}[lmap scene {slow fast} { expr { $mean($scene) - [mean_arrival $pin $scene] } }]]
     if { $early > $skew_patch_ps } {
       puts [format "eco: %s %.1f ps ahead of %s" $name $early [get_full_name $reference]]
       dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name

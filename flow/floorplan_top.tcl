@@ -175,6 +175,7 @@ proc logic_regions { std_area } {
   # The nearest step: snapped up, the spine of the five-beat merge came out at 54.864 um for
   # about 54.6, and the top at 64.32% against 66% +- 1.5 (run T31)
   set spine [snap_nearest [expr { ($spine_logic / $utilization + $regfile_area) / $die_height }] 0.432]
+  if { [info exists ::spine_width] } { set spine $::spine_width }
   list $spine $west $east
 }
 

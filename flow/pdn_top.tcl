@@ -18,9 +18,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set die_width [expr { [[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDefUnits]) }]
 add_pdn_stripe -grid core -layer M5 -width $core_m5_width -spacing $core_m5_spacing -pitch $core_m5_pitch \
   -offset [core_m5_offset $die_width]
-# M6 pairs, placed so that none runs along the channel: the stream pins there are on M4 and M6,
-# and straps between them left shorts the router could not clear. Pairs of 0.544 um put one
-# across the channel's top edge and left shorts with the stream wires at both mouths.
+# M6 pairs, placed so that none runs along either edge of the channel: the stream pins there are
+# on M4 and M6, and straps between them left shorts the router could not clear. Pairs of 0.544 um
+# put one across the channel's top edge and left shorts with the stream wires at both mouths. On
+# the pitch of 5.4 um one pair runs along the channel's middle, where the grid builder's channel
+# repair laid one on the old pitch of 10.8 um.
 set partition_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] eq "bqu_partition" } { lappend partition_boxes [$inst getBBox] }
@@ -55,11 +57,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 supply pins meet the M7 straps. M7 straps of their own over the
-# partitions on a 2.7 um pitch lowered the partitions' drop in the estimate, but took the M7
-# tracks over them: global routing led the top's wires round, and setup missed by 343 ps there.
-define_pdn_grid -name partition -macro -cells bqu_partition
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Partitions: their M6 supply pins meet M7 pairs of each partition's own grid, in step with the
+# core's pairs, which stop over a macro whose grid lays M7. The top's wires hardly use M7 over
+# the partitions (under 100 um in each 25 um column on T40); in the layout of run T15, straps of
+# this kind led global routing round the partitions.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "bqu_partition" } { continue }
+  set name [$inst getName]
+  set x0 [expr { [[$inst getBBox] xMin] / double($dbu) }]
+  set offset [expr { fmod(2.0 - $x0 + 1000 * $partition_m7_pitch, $partition_m7_pitch) }]
+  define_pdn_grid -name partition_$name -macro -instances $name
+  add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 0.544 -pitch $partition_m7_pitch \
+    -offset $offset
+  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partition_$name -layers {M7 M8}
+}
 
 # Table macros: supply on M4 across each macro, picked up by M5 straps over it that meet every
 # rail along its length. M6 and M7 straps of their own over the macros halved their drop in an

@@ -5,6 +5,10 @@ set blocks {bqu_partition}
 
 # Floorplan
 set utilization 0.66
+# The frozen outline is kept (release 1.0, run T40). The clock gates of the binning unit and the
+# dispatcher took about 2,900 enable multiplexers out of the netlist after the freeze; sized at
+# 66% the spine would narrow to 52.7 um and the die's aspect fall to 1.589, under its 1.592.
+set spine_width 54.432
 set die_aspect 1.6
 set partition_channel 9.984
 set regfile_master fakeregfile_128x64
@@ -62,8 +66,14 @@ set m9_pitch 6.25
 # M7 pairs twice as dense as run T17's: the partitions' pins and the spine's cells reach the top
 # grid through M7 (estimates d4 and e1). Pairs on 2.7 um (T22, T23) and M6 pairs on 5.4 um (T21)
 # overflowed global routing at the table macros, where the partitions' wires cross them.
-set m6_pitch 10.8
 set m7_pitch 5.4
+# With the table macros' write clocks gated, M6 pairs on 10.8 um left the table macros at 2.18%
+# and the spine's logic at 2.07% (estimate on the placed top of run T41), and pairs on 5.4 um
+# 1.46% and 1.35%. M6 on 5.4 um overflowed in T21 together with M7 on 2.7 um in the spine.
+set m6_pitch 5.4
+# M7 pairs of the partitions' own grids: on the core's 5.4 um the partitions' pins read 1.83%,
+# on 2.7 um 1.38% (same estimate)
+set partition_m7_pitch 2.7
 # M5 straps over the table macros on T17's 5.4 um. On 0.54 and 1.08 um (T24, T27), which the
 # estimates favoured, detailed routing did not converge in the spine of the five-beat merge.
 set regfile_m5_pitch 5.4
@@ -103,14 +113,26 @@ set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_terms {fakeregfile_128x64 {rclk wclk}}
 set sram_clock_cell BUFx4_ASAP7_75t_SL
+# The macro pins' buffers and gates hang on the net above the nearest leaf. Leaves include the
+# high nets that feed the binning unit's clock gates and the partitions, which clocked five table
+# macros 40 to 210 ps ahead of their neighbours (run T41). Counting only nets that clock registers
+# (1 here) brought them back, but hold repair then took 2,440 buffers at global routing and the
+# ECO stage's routing did not converge (run T42).
+set clock_leaf_registers_only 0
+# The table macros' write-clock gates take the buffer's place beside the write pin, in a cell
+# that drives the pin's 25 fF like the buffer: the x4 gate in the buffer's threshold voltage
+# gives 53 ps and an 80 ps edge (the buffer 61 and 82 ps, slow corner, from the Liberty tables),
+# where the x1 gate of the RTL took 216 ps and 427 ps
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 # The result select drives the result bus to the east pins over 185 um of repeated wire, and
 # the output budget left it 12 ps short on a leaf (run T26)
 set early_clock_registers {u_res_port.select*}
-# Sign-off held nine of them 36.3 ps ahead of the mean arrival against its port skew limit of
-# 33.3 ps (run T38), which the flow's late arrivals read as 40 to 43 ps. The ECO stage gives
-# those over 36 ps ahead a buffer of their own on the net above. A BUFx2 there took eight of
-# them 37 ps later and left the outputs 12 ps short (T39); a BUFx6f takes about 20 ps (T40).
-set skew_patch_ps 36
+# Sign-off holds each register on a port path within 33.3 ps of the mean arrival, at each corner
+# and with each arrival taken midway between early and late. The ECO stage takes the arrivals the
+# same way and gives the registers over 31.3 ps ahead (2 ps for the extraction's difference) a
+# buffer of their own on the net above. A BUFx2 there took them 37 ps later and left the outputs
+# 12 ps short (T39); a BUFx6f takes about 20 ps (T40).
+set skew_patch_ps 31.3
 set skew_patch_cell BUFx6f_ASAP7_75t_SL
 # Constraints read again once global routing's and the extraction's parasitics are in, so that
 # the port budgets count from the register nearest the mean arrival on them (grt, eco, final)
