@@ -154,3 +154,18 @@ which is the likely cause; it was not looked into further. The table macros' dro
 rails met one or two M5 straps each on the 5.4 um pitch, and the 10.8 um M7 pitch left most
 macros without an M7 pair over them. The checkerboard takes about half a point off VSS at the
 logic and the partitions (d6 against d6a). Grid d6 is laid in run T20.
+
+Levers of the gated top
+-----------------------
+
+``lever_signoff.tcl`` reads a database the way the sign-off drop analysis does: the layers'
+resistances that it logs, each instance's power, the supply pins turned into plain wires, and a
+2 um source at each bump feed point (``flow/bump_sources.py``, written out as ``net x y`` lines).
+On the database of T40's sign-off run, with that run's power report and each partition at its
+98.49 mW, it reads the sign-off figures exactly (2.99%, 3.76% and 1.86% on VDD, 2.18%, 2.69% and
+1.64% on VSS at the logic, the table macros and the partition pins). ``estimate.tcl`` and
+``lever.tcl`` above also feed the grid through the top's supply pins, which is why they read the
+table macros high and the partitions low. ``grid_levers.tcl`` is the grid of ``flow/pdn_top.tcl``
+with its levers taken from the environment, and ``lever_grid.tcl`` lays it on a placed top and
+writes the DEF that ``lever_signoff.tcl`` then reads. ``units.py`` tables a sign-off run's power by
+unit and its worst drop by class of load. The figures are in the run record of T41 and T42.

@@ -1,0 +1,144 @@
+# Supply-grid levers of the top, for the drop estimate (lever.tcl). The grid of
+# flow/pdn_top.tcl with these settings taken from the environment where set: L_M6_PITCH,
+# L_M6_WIDTH, L_M5_PITCH, L_M5_WIDTH, L_RF_M5_PITCH, L_M7_PITCH, L_CORRIDOR_M7 (0 lays M7 in the
+# corridors beside the table macros). With an M6 pitch under 10.8 um no M6 strap is laid in the
+# channel between the partition rows.
+proc lever { name value } { expr { [info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $value } }
+set m6_pitch [lever L_M6_PITCH $m6_pitch]
+set core_m5_pitch [lever L_M5_PITCH $core_m5_pitch]
+set core_m5_width [lever L_M5_WIDTH $core_m5_width]
+set regfile_m5_pitch [lever L_RF_M5_PITCH $regfile_m5_pitch]
+set m7_pitch [lever L_M7_PITCH $m7_pitch]
+pdngen -ripup
+pdngen -reset
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid, and the straps above it that cover the whole die. The bump columns of
+# run T17 (VDD and VSS alternating by column, M9 in one-net bands) left VSS fed sideways over M8
+# alone; the checkerboard with interleaved M9 feeds each point from its net's nearest bumps in
+# both directions (estimates d0 to d6 of the run records).
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+set die_width [expr { [[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDefUnits]) }]
+add_pdn_stripe -grid core -layer M5 -width $core_m5_width -spacing $core_m5_spacing -pitch $core_m5_pitch \
+  -offset [core_m5_offset $die_width]
+# M6 pairs, placed so that none runs along the channel: the stream pins there are on M4 and M6,
+# and straps between them left shorts the router could not clear. Pairs of 0.544 um put one
+# across the channel's top edge and left shorts with the stream wires at both mouths.
+set partition_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "bqu_partition" } { lappend partition_boxes [$inst getBBox] }
+}
+set dbu [[ord::get_db_block] getDefUnits]
+set channel_bottom [expr { [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMax }]] / double($dbu) }]
+set channel_top [expr { [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box yMin }]] / double($dbu) }]
+set m6_width [lever L_M6_WIDTH 0.288]
+set m6_pair [expr { 2 * $m6_width + 0.096 }]
+set m6_offset [expr { fmod($channel_bottom - $m6_pair - 0.1, $m6_pitch) }]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 2.0
+# M8 as dense as its width and long-wire spacing allow
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+
+# Bump array centred on the die, at least half a pad from each edge
+set die_height [expr { [[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDefUnits]) }]
+set bump_columns [expr { int(($die_width - $bump_pad) / $bump_pitch) + 1 }]
+set bump_rows [expr { int(($die_height - $bump_pad) / $bump_pitch) + 1 }]
+set bump_offset_x [expr { ($die_width - ($bump_columns - 1) * $bump_pitch) / 2 }]
+set bump_offset_y [expr { ($die_height - ($bump_rows - 1) * $bump_pitch) / 2 }]
+
+# M9 pairs centred on every bump column: a VDD strap just west of it and a VSS strap just east
+set m9_offset [expr { fmod($bump_offset_x - $m9_pitch / 4 - $m9_width / 2, $m9_pitch) }]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $m9_pitch / 2 - $m9_width }] \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays above M6 break the cut spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: their M6 supply pins meet the M7 straps. M7 straps of their own over the
+# partitions on a 2.7 um pitch lowered the partitions' drop in the estimate, but took the M7
+# tracks over them: global routing led the top's wires round, and setup missed by 343 ps there.
+if { [lever L_PART_M7 0] } {
+  # M7 pairs of their own over each partition, on half the core's pitch and in step with it. Over
+  # a macro whose grid lays M7, the core's M7 pairs stop.
+  set partition_m7_pitch [lever L_PART_M7_PITCH [expr { $m7_pitch / 2 }]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "bqu_partition" } { continue }
+    set x0 [expr { [[$inst getBBox] xMin] / double($dbu) }]
+    set offset [expr { fmod(2.0 - $x0 + 1000 * $partition_m7_pitch, $partition_m7_pitch) }]
+    define_pdn_grid -name partition_[$inst getName] -macro -instances [$inst getName]
+    add_pdn_stripe -grid partition_[$inst getName] -layer M7 -width 0.544 -spacing 0.544 -pitch $partition_m7_pitch -offset $offset
+    add_pdn_connect -grid partition_[$inst getName] -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid partition_[$inst getName] -layers {M7 M8}
+  }
+} else {
+  define_pdn_grid -name partition -macro -cells bqu_partition
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
+# Table macros: supply on M4 across each macro, picked up by M5 straps over it that meet every
+# rail along its length. M6 and M7 straps of their own over the macros halved their drop in an
+# estimate of run T14, but the router then left about 300 faults around the macros, on the
+# tracks where the partitions' wires cross them.
+define_pdn_grid -name regfile -macro -cells $regfile_master -halo [lrepeat 4 $regfile_halo]
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch $regfile_m5_pitch -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
+# No M5 strap pair at a fenced mouth's inner edge, where the port stages' wires leave the
+# mouth along the channel: the pair 1.6 um inside the west mouth's edge took M2 to M4 tracks
+# there with its via stacks, and the router's last 5 shorts lay between it and the edge
+# (run T15). An M5 obstruction keeps the grid builder off the strip while it runs; the rails
+# there are fed by the next pairs, 5.4 um away on either side.
+set strap_obstructions {}
+set die [[ord::get_db_block] getDieArea]
+# No M7 straps in the corridors between the partitions' port edges and the table macros: the
+# partitions' wires behind a macro climb to M7 there, and the dense M7 pairs of run T22 left
+# global routing 46% over its tracks in the east corridor
+set m7 [[ord::get_db_tech] findLayer M7]
+if { [lever L_CORRIDOR_M7 1] } { set corridor_boxes $partition_boxes } else { set corridor_boxes {} }
+foreach box $corridor_boxes {
+  if { [$box xMin] == [$die xMin] } {
+    set x0 [$box xMax]
+    set x1 [expr { [$box xMax] + round($regfile_corridor * $dbu) }]
+  } else {
+    set x0 [expr { [$box xMin] - round($regfile_corridor * $dbu) }]
+    set x1 [$box xMin]
+  }
+  lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m7 $x0 [$box yMin] $x1 [$box yMax]]
+}
+set m5 [[ord::get_db_tech] findLayer M5]
+if { $m6_pitch < 10.8 && [lever L_M6_CHANNEL 0] == 0 } {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set spine_x0 [tcl::mathfunc::min {*}[lmap box $partition_boxes { expr { [$box xMin] == [$die xMin] ? [$box xMax] : 1e12 } }]]
+  set spine_x1 [tcl::mathfunc::min {*}[lmap box $partition_boxes { expr { [$box xMin] != [$die xMin] ? [$box xMin] : 1e12 } }]]
+  foreach { x0 x1 } [list [$die xMin] $spine_x0 $spine_x1 [$die xMax]] {
+    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m6 \
+      $x0 [expr { round($channel_bottom * $dbu) }] $x1 [expr { round($channel_top * $dbu) }]]
+  }
+}
+foreach region [[ord::get_db_block] getRegions] {
+  if { ![string match *_mouth [$region getName]] } { continue }
+  foreach box [$region getBoundaries] {
+    set die [[ord::get_db_block] getDieArea]
+    set edge [expr { [$box xMin] == [$die xMin] ? [$box xMax] : [$box xMin] }]
+    set clearance [expr { round($mouth_strap_clearance * $dbu) }]
+    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m5 \
+      [expr { $edge - $clearance }] [$box yMin] [expr { $edge + $clearance }] [$box yMax]]
+    puts [format "pdn: no M5 straps within %.2f um of the %s edge at x %.3f um" $mouth_strap_clearance \
+      [$region getName] [expr { $edge / double($dbu) }]]
+  }
+}
+
+# The grid builder runs without the hooks' options here: the short straps that feed rail ends
+# would take M5 tracks beside the table macros, which the partitions' wires use
+pdngen
+foreach obstruction $strap_obstructions { odb::dbObstruction_destroy $obstruction }
