@@ -288,3 +288,65 @@ between, holds in the RTL. Its scan and area figures are estimates, and run Q1 g
 Its outline of about 417 x 261 um rests on the plan's estimates, while Q1's arithmetic from the die of
 T17 gives about 424 x 267 um, an aspect of about 1.59, which only the next layout of the top will
 settle.
+
+Review of the gated clocks and the spine's grid
+-----------------------------------------------
+
+Release 1.0 missed the top's static drop, and the plan was revised to gate the table macros' write
+clocks and the top's own registers and to lay the spine's grid again. A reviewer given only the
+requirements and the revised plan reported cases 25 to 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - A write clock that runs only in the scatter phases misses the clear. Frame 1 puts ten points in
+       cell 0, so every end offset is 10. The clear after its query phase falls where such a gate is
+       shut, so frame 2's histogram counts up from 10 in every cell, and a centroid in cell 1 walks
+       20 slots that frame 2 never wrote, with no error bit. A core reset in mid-frame or an aborted
+       MBIST run leaves the same stale table.
+     - serious
+     - The gate of each table macro's write clock is enabled by that macro's own write enable as the
+       next edge takes it: the binning pipeline's registered clear, histogram, prefix and pass-2
+       writes, which include the increments still in flight, or MBIST's write. It is also open while
+       the core reset is asserted. No phase enters the enable.
+     - Bench runs ``random_stalls`` and ``dense_k32`` (frames back to back with different
+       occupancies), ``resets`` (a core reset in pass 2, then a new frame), ``mbist_pass`` and
+       ``mbist_fault`` (March C- through the gated write clocks). Not covered by a run of its own: a
+       frame right after an MBIST run that was cut by a core reset.
+   * - 26
+     - The gates alone do not bring the table macros under the top's 1.8%. From T40, 0.39% of local
+       drop at the macro, 2.50% of spine drop scaled by the spine's load and 0.49% from the
+       partitions give 2.1% with the gated macros.
+     - serious
+     - Holds. The grid was designed again against the drop estimate on the revised placed top, fed
+       and charged as the sign-off analysis does it (run record of T41). M6 pairs on 5.4 um over the
+       spine and M7 pairs of the partitions' own grids on 2.7 um are laid. The bump array stays
+       centred: shifted half a pitch, it raised the spine's logic and did not lower the partition
+       pins on VDD.
+     - Estimates on T41's placed top; the top's whole sign-off of T41.
+   * - 27
+     - MBIST clocks both ports of every table macro, so at the views' power the top's MBIST macro load
+       (8 x 8.2 mW) is twice the query window's (8 x 4.1 mW), while the plan took every macro as charged
+       as in MBIST.
+     - minor
+     - Holds at the views' power. The requirements set the two loads at the specification's macro
+       figures, where a macro counts the same in both, and the MBIST case is then covered by its lower
+       logic power. The top's drop under MBIST at the views' macro power is not analysed.
+     - ``make figures-power-top`` (MBIST logic power below the query window's).
+   * - 28
+     - A gate enabled by the phase alone freezes a valid bit. The phase turns to query on the edge
+       that loads the last pass-2 broadcast, so ``wr_valid`` stays high and every partition writes
+       that slot again in each cycle, against the walker's reads.
+     - minor
+     - No gate is enabled by a phase. Each group's gate opens with the group's own load condition (the
+       valid bit of the stage before, a take, an allocation or a deal), and every gate is open while
+       the core reset is asserted. Valid bits and other registers with a reset are not gated.
+     - The twelve bench runs on the gated RTL, in both simulators; the top's equivalence check on
+       T41's netlists.

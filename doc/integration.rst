@@ -62,7 +62,7 @@ Each pad is taken as 20 um square. M9 carries interleaved 2 um VDD and VSS strap
 that every pad covers three straps of its net, and M8 interleaved 2 um straps on a 6 um pitch. The static
 IR budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
 
-.. list-table:: Static IR drop of T40, sign-off analysis
+.. list-table:: Static IR drop of T41, sign-off analysis
    :header-rows: 1
 
    * - Rail
@@ -70,18 +70,20 @@ IR budget of 3% starts at the bumps, so drop in the bumps and the package is the
      - Where
      - Budget of the top
    * - VDD
-     - 3.76%
-     - ``u_binning.g_table[1].u_ram.u_macro``
-     - 1.6%
+     - 1.71%
+     - ``u_merge.pin_data[206]`` (spine logic)
+     - 1.8%
    * - VSS
-     - 2.69%
-     - ``u_binning.g_table[6].u_ram.u_macro``
-     - 1.6%
+     - 1.63%
+     - ``u_merge.pin_data[194]`` (spine logic)
+     - 1.8%
 
-The drop is over budget, which leaves the top's sign-off open. The figures are estimates: they rest on
-the table macros' Liberty power (8.2 mW each, their clock pins running every cycle, against the 2.0 mW of
-the requirements' estimate), on P9's power of 98.5 mW a partition, and on the typical-only, abstract SRAM
-views. The partition's own drop is 0.46% on VDD and 0.47% on VSS (run P9) against its 0.8%.
+These are the whole sign-off run of the gated top T41, which is not yet closed in timing and routing;
+release 1.0's top (T40) read 3.76% and 2.69% at the table macros against the earlier share of 1.6%.
+The figures are estimates: they rest on the table macros' Liberty power (4.1 mW each in the query
+window, with the write clock gated, against the 2.0 mW of the requirements' estimate), on P9's power of
+98.47 mW a partition, and on the typical-only, abstract SRAM views. The partition's own drop is 0.464%
+on VDD and 0.474% on VSS (run P9) against its 0.6%.
 
 Clocks
 ------

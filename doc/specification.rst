@@ -757,293 +757,86 @@ Power and IR drop
 
 Static IR drop must stay within 3% of the supply per rail at 1.25 times the worse of full query load and
 all-macro MBIST. Static drop scales with current, so this is 2.4% at the sign-off power. The drops of the
-two levels add, and the budget is split 1.6% for the top (bumps to the partitions' M6 supply pins) and 0.8%
-inside a partition (its pins to its cells). The top gets the larger share because its grid carries every
-partition's current. At the typical 0.7 V supply these are 11.2 mV and 5.6 mV.
+two levels add, and the budget is split 1.8% for the top (bumps to the partitions' M6 supply pins) and 0.6%
+inside a partition (its pins to its cells). The split follows the partition's measured drop of 0.47%
+(run P9). At the typical 0.7 V supply these are 12.6 mV and 4.2 mV.
 
 The power estimates of the requirements are 3.0 mW for a 256x64 macro and 2.0 mW for a 128x64
-two-port macro. Sign-off power charges each macro its Liberty power alone, with every macro clock
-running. The kit's macro views charge about 1.345 pJ a clock edge, which at 1.5 GHz is 4.04 mW for a
-256x64 macro and 8.07 mW for a table macro, both above the estimates, so the sign-off figure bounds
-the requirements' figure from above. The macro clocks stay ungated. A gated macro would fall below
-its estimate in the query window, but MBIST opens every gate, so the all-macro load would not fall
-(run record of T18 and P8). Until the first full pass the limits also added the estimates on top of
-the Liberty power, which counted every macro twice, 208 mW too much in all.
+two-port macro. Sign-off power charges each macro its Liberty power alone. The kit's macro views charge
+about 1.345 pJ on each clock pin's edge, which at 1.5 GHz is 4.04 mW for a 256x64 macro and 4.04 mW for
+each port of a table macro. The partitions' SRAMs are clocked in every cycle. The table macros' read
+clocks are too, but each write clock runs only in cycles whose edge writes: the clear before pass 1,
+the histogram, the prefix sum, the pass-2 increments and MBIST. A table macro then counts about
+4.1 mW in the query window, still twice the estimate, so the sign-off figure bounds the requirements'
+figure from above. MBIST clocks both ports of every table macro, which at the views' power (8.2 mW a
+macro) is the larger load at the top. The requirements set both loads at their own macro figures,
+where a macro counts the same in both, and the MBIST case is then covered once the MBIST run's logic
+power is below the query window's at each level (``make figures-power-partition`` and ``make
+figures-power-top``). The top's drop under MBIST at the views' macro power is not analysed.
 
 The logic's activity is taken from the steady query phase of the workload run, between its ``FIGURE
 query_start_ns`` and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is
-only about a third of a frame. The all-macro MBIST load charges the macros the same power as the
-query load, so the MBIST case is covered once the MBIST run's logic power, taken from the MBIST
-simulation, is below the query window's at each level (``make figures-power-partition`` and
-``make figures-power-top``).
+only about a third of a frame. The binning unit's and the dispatcher's register groups are clock-gated
+by their own load conditions, as the partitions' are.
 
-The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
-and VSS, and each partition under about 10.
-
-The bump array as laid out (run T40): 9 columns by 5 rows on the 50 um pitch, centred on the
-425.1 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
-20 um square, and the drop analysis feeds each bump at points on the M9 straps of its net under its
-pad. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, an eighth of the bump
-pitch, so that every pad covers three straps of its own net and current reaches a point from the
-nearest bumps of its net in both directions. M8 has interleaved 2 um straps on a 6 um pitch, the
-densest that its width and long-wire spacing allow (M8 and M9 carry no signals). M7 pairs stand on
-5.4 um, twice T17's density, except in the corridors beside the table macros. M6 pairs stay on 10.8
-um, with one pair along the channel's middle, which is the mouths' only path to the grid. The table
-macros' M4 rails are picked up by M5 straps on 5.4 um, as in T17. The drop estimates that chose this
-grid are in the run records (supply-grid estimates, checkerboard study), with the denser M5, M6 and
-M7 that the estimates favoured and global routing could not take in the spine of the five-beat
-merge (runs T21 to T27).
-
-On T17's layout the sign-off analysis read 4.85% on VDD and 5.53% on VSS with the limits of the first
-pass, and 3.27% and 3.84% on the charges above with the partitions uncharged. On T40 it reads 3.76% on
-VDD and 2.69% on VSS, worst at the table macros (logic 2.99% and 2.18%, partition pins 1.86% and
-1.64%), so the top's 1.6% is missed. A run on T38 that found no finished partition run charged
-the partitions nothing and read 3.27% and 2.48% (run record of T38 to T40). The partition's own drop is 0.46% and 0.47% on P9, against its
-0.8%. The table macros' current reaches the grid through two M5 straps a net, and the denser straps
-that would carry it took the routing tracks of the partitions' wires over the macros (run record of
-P9 and T20 to T31).
-
-Sizes and margins).
-
-Clocks and resets
------------------
-
-.. list-table::
+.. list-table:: The top's own power in the query window, by unit (mW)
    :header-rows: 1
 
-   * - Clock
-     - Period
-     - Drives
-   * - ``clk_core``
-     - 0.6667 ns
-     - Every partition, binning, dispatch, merge, the slices and MBIST
-   * - ``clk_ring``
-     - 5 ns, asynchronous
-     - The ring node
-   * - ``tck``
-     - 20 ns, asynchronous
-     - The TAP, which is not scanned
-   * - ``scan_clk``
-     - 10 ns
-     - Replaces ``clk_core`` and ``clk_ring`` at their roots in test mode
+   * - Unit
+     - T40 (release 1.0)
+     - T42 (gated)
+   * - Table macros
+     - 66.0
+     - 33.5
+   * - Merge
+     - 12.9
+     - 13.0
+   * - Clock tree
+     - 10.1
+     - 8.0
+   * - Dispatcher
+     - 8.7
+     - 4.3
+   * - Binning unit
+     - 5.7
+     - 2.3
+   * - Port stages, slices, ring, TAP, MBIST, configuration
+     - 4.8
+     - 4.7
+   * - All
+     - 108.2
+     - 65.7
 
-Both functional clocks have their root at the north of the spine, in ``u_clock_reset``. Each passes a
-``bqu_clock_mux`` (``u_core_clock_mux``, ``u_ring_clock_mux``) that selects ``scan_clk`` when
-``test_mode`` is high. ``test_mode`` comes from the TAP's SCAN instruction through one buffer
-(``u_test_mode_buf``), whose output is the only ``test_mode`` net. The core tree reaches the top's
-registers and the four partitions' ``clk_core`` pins, and each partition builds its own tree from that
-pin. Clock gates are ``bqu_clock_gate`` cells with ``scan_en`` on SE, so every gated register is clocked
-during shift.
+The T40 column is from its whole sign-off run, the T42 column from ``signoff run --only power`` on
+T42's routed layout; ``runs/ir/units.py`` gives each unnamed cell to the unit that it drives. Each
+partition adds 98.47 mW (run P9).
 
-The muxes are plain AND-OR cells and not glitch-free. A change of ``test_mode`` while the clocks run can
-give a short pulse on either root, so the state in ``clk_core`` and ``clk_ring`` is undefined after test
-mode is entered or left. Scan loads that state anyway. After test mode is left, both resets must be applied
-before functional use.
+The bump array: 9 columns by 5 rows on the 50 um pitch, centred on the 425.1 x 266.5 um die, VDD and
+VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as 20 um square, and the drop
+analysis feeds each bump at points on the M9 straps of its net under its pad. M9 carries interleaved
+2 um VDD and VSS straps on a 6.25 um pitch, an eighth of the bump pitch, so that every pad covers three
+straps of its own net. M8 has interleaved 2 um straps on a 6 um pitch, the densest that its width and
+long-wire spacing allow (M8 and M9 carry no signals). The core's M7 pairs stand on 5.4 um, except in
+the corridors beside the table macros, and each partition has M7 pairs of its own grid on 2.7 um,
+which the top's wires hardly use there. M6 pairs stand on 5.4 um, one of them along the channel's
+middle, which is the mouths' path to the grid. The table macros' M4 rails are picked up by M5 straps
+on 5.4 um.
 
-Clock skew
-~~~~~~~~~~
-
-The top's tree reaches each partition's ``clk_core`` pin well before its own registers, because
-the partition's own tree takes about as long again to reach the partition's registers. The skew
-that matters is therefore the one between the launching and the capturing register of a timed path, with the
-partition's internal latency included, and it is measured on the flat design of the top and its
-four partitions.
-
-The bound comes from the boundary hop, the one path that two trees share. Its top side has 400 ps
-outside the partition (timing constraints, section Partition budgets), of which clock to output (65 ps),
-the channel wire with two buffers (120 ps) and the 5% derate (10 ps) take 195 ps. That leaves
-205 ps for skew between the launching register in the spine and the partition's mean clock
-arrival. The budget planned 50 ps of it and keeps the other 155 ps as margin. The output hop is
-the mirror case, with the channel, the top register's setup and the uncertainty outside, and leaves
-more. Setup skew, where the launching register is clocked later than the capturing one, must stay
-within 205 ps on every timed path. Paths inside one level are closed by that level's own timing,
-and the bound applies to them as well, so that no two trees in the hierarchy drift further apart
-than the boundary can take.
-
-Hold skew has no bound of its own in the budgets. With minimum delays of 0 and the register's
-29 ps of clock to output at FF against 9 to 13 ps of hold time and 8 ps of uncertainty, a hop
-absorbs only about 8 ps before hold buffers are needed. The hold buffers have their own limit
-(under 7% of cell area), and hold itself is met by the flat timing at the fast corner, so the
-hold skew is reported but not judged.
-
-Reset synchronizers
-~~~~~~~~~~~~~~~~~~~
-
-``rst_core_n`` and ``rst_ring_n`` each pass a ``bqu_reset_sync`` (``u_core_reset_sync``,
-``u_ring_reset_sync``) of two flops in their own clock, with no asynchronous reset. Assertion and release
-are both synchronized, so the ready and valid outputs drop from registers of their clock and never change
-inside a neighbour's setup window. Every register behind them is reset synchronously. The partitions get
-the core reset from the top's synchronizer through two pipeline flops. In test mode the synchronizer is
-bypassed and its output follows the pin, so the tester controls the reset directly.
-
-A core reset of 4 ``clk_core`` cycles spans at least three clean rising edges, since only one of the edges
-at its two ends can fall in the setup and hold window. The synchronizer output is therefore high for at
-least three cycles. It reaches the top's registers after two cycles and the partitions after two more, and
-one cycle of it clears every pipeline, queue and handshake in the domain. A beat can still be taken at
-each of the first three rising edges after the pin falls, or four when the fall meets the synchronizer's
-setup window, and the ports are closed after the last of them. They reopen only after the clear phase. The
-ring reset has the same length in ``clk_ring`` cycles for the same reason. ``trst_n`` resets the TAP
-asynchronously and needs one ``tck`` period (20 ns).
-
-Crossings
-~~~~~~~~~
-
-The clocks are asynchronous to each other. Every path between them goes through one of the structures
-below, and the data paths of the qualified crossings are bounded by a maximum delay of one ``clk_core``
-period, so their data is stable before the qualifier arrives through its synchronizer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - From, to
-     - How it is made safe
-   * - Configuration
-     - ``clk_ring`` to ``clk_core``
-     - The committed values are held steady in ``clk_ring`` registers while a request passes a
-       ``bqu_sync``. The core copies them and acknowledges through a ``bqu_sync`` back. A second commit
-       waits for the transfer in progress. The handshake recovers from a reset of either side alone.
-   * - MBIST request
-     - ``tck`` to ``clk_core``
-     - One level, through a ``bqu_sync``
-   * - MBIST done and pass bits
-     - ``clk_core`` to ``tck``
-     - ``done`` passes a ``bqu_sync``. The pass bits are steady from before ``done`` rises until the next
-       run, and the TAP copies them when the synchronized ``done`` rises.
-   * - ``test_mode``
-     - ``tck`` to all
-     - Static in each mode and taken as a constant by the timing of every mode. It changes only with the
-       resets applied, as above.
-   * - ``rst_core_n``, ``rst_ring_n``
-     - pin to ``clk_core``, ``clk_ring``
-     - Two-flop synchronizer on assertion and release
-   * - ``trst_n``
-     - pin to ``tck``
-     - Asynchronous reset of the TAP. It is released with TMS high, which keeps the controller in
-       Test-Logic-Reset whatever the release time.
-
-A pass bit is reset to 0 and set only when its engine finishes without a miscompare. A copy cut short by a
-core reset therefore reads as a failure and never as a pass.
-
-Timing modes
-~~~~~~~~~~~~
-
-The top is timed in ``func``, ``shift``, ``capture``, ``mbist`` and ``tap``, and the partition in
-``func``, ``shift``, ``capture`` and ``mbist``. ``shift`` and ``capture`` clock every scanned register from
-``scan_clk`` at 100 MHz. ``mbist`` runs the engines at 1.5 GHz. ``tap`` times the TAP's instruction and
-mode registers with no case analysis on them. Setup uncertainty is 20 ps and hold uncertainty 8 ps in
-every mode. Setup is checked at SS 0.63 V 100 C and hold at both SS and FF, with 5% OCV on the cells and
-10% on the SRAMs, which have only a typical view. Figures that rest on that SRAM view are estimates.
-
-Every functional partition port is registered at the pin on both sides of the boundary, so a boundary path
-is one register-to-register hop from the partition's edge to the spine. Clock, reset and test ports are
-not registered. ``scan_en`` is a buffered tree timed at ``scan_clk``, and scan data goes straight to the
-chains. The partition's port budgets are the project's own and are not locked.
-
-Test
-----
-
-Scan
-~~~~
-
-Every register in ``clk_core`` and ``clk_ring`` is scanned. The flops are swapped for SDFHx1 after the
-floorplan and stitched in placement order after the first global placement. SDFHx1 has only a QN output,
-so the chains invert, and the chain description gives each chain's length and parity. The TAP is not
-scanned, because it selects test mode and is reset asynchronously. Any other register left out is listed
-in the chain description with its reason.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Level
-     - Rule
-   * - 0 to 5
-     - ``u_part0``
-     - Six chains, lengths within 1% of each other
-   * - 6 to 11
-     - ``u_part1``
-     - As for partition 0
-   * - 12 to 17
-     - ``u_part2``
-     - As for partition 0
-   * - 18 to 23
-     - ``u_part3``
-     - As for partition 0
-   * - 24 to 31
-     - top
-     - Eight chains, none longer than the shortest partition chain
-
-A pattern shifts in as many ``scan_clk`` cycles as the longest partition chain has flops, at 10 ns each.
-By the synthesis and scan swap of run Q1 the partition has 13,107 scanned flops, or six chains of 2,184 and 2,185, and
-the top 13,941, or eight chains of 1,742 and 1,743. The merge's queues hold 5,140 of the top's flops.
-A DLLx1 lockup latch stands wherever a chain changes clock domain and at the end of every partition chain,
-so a chain tolerates the skew between two trees and between a partition and the top. Lockup latches and
-shift hold buffers are counted in the scan-inserted area that the utilization is taken from.
-
-MBIST
-~~~~~
-
-The engines are RTL and run March C- (10 operations a word) on every macro at once at 1.5 GHz. The
-partitions' 256-word macros take 2,560 operations, about 2,600 cycles with the engine's own overhead, and
-the top's 128-word macros half that. The TAP's MBIST_RUN starts the run and MBIST_STATUS reads done and
-the 72 pass bits, mapped as in the interface specification (section TAP and test). A macro model with a
-planted stuck bit must show exactly its own pass bit low.
-
-Power and IR drop
------------------
-
-Static IR drop must stay within 3% of the supply per rail at 1.25 times the worse of full query load and
-all-macro MBIST. Static drop scales with current, so this is 2.4% at the sign-off power. The drops of the
-two levels add, and the budget is split 1.6% for the top (bumps to the partitions' M6 supply pins) and 0.8%
-inside a partition (its pins to its cells). The top gets the larger share because its grid carries every
-partition's current. At the typical 0.7 V supply these are 11.2 mV and 5.6 mV.
-
-The power estimates of the requirements are 3.0 mW for a 256x64 macro and 2.0 mW for a 128x64
-two-port macro. Sign-off power charges each macro its Liberty power alone, with every macro clock
-running. The kit's macro views charge about 1.345 pJ a clock edge, which at 1.5 GHz is 4.04 mW for a
-256x64 macro and 8.07 mW for a table macro, both above the estimates, so the sign-off figure bounds
-the requirements' figure from above. The macro clocks stay ungated. A gated macro would fall below
-its estimate in the query window, but MBIST opens every gate, so the all-macro load would not fall
-(run record of T18 and P8). Until the first full pass the limits also added the estimates on top of
-the Liberty power, which counted every macro twice, 208 mW too much in all.
-
-The logic's activity is taken from the steady query phase of the workload run, between its ``FIGURE
-query_start_ns`` and ``FIGURE query_end_ns``, and not from a whole frame, because the query phase is
-only about a third of a frame. The all-macro MBIST load charges the macros the same power as the
-query load, so the MBIST case is covered once the MBIST run's logic power, taken from the MBIST
-simulation, is below the query window's at each level (``make figures-power-partition`` and
-``make figures-power-top``).
-
-The die of about 419 x 262 um lies under about 8 x 5 bump sites on the 50 um pitch, about 20 each of VDD
-and VSS, and each partition under about 10.
-
-The bump array as laid out (run T40): 9 columns by 5 rows on the 50 um pitch, centred on the
-425.1 x 266.5 um die, VDD and VSS in a checkerboard, 23 VDD and 22 VSS bumps. Each pad is taken as
-20 um square, and the drop analysis feeds each bump at points on the M9 straps of its net under its
-pad. M9 carries interleaved 2 um VDD and VSS straps on a 6.25 um pitch, an eighth of the bump
-pitch, so that every pad covers three straps of its own net and current reaches a point from the
-nearest bumps of its net in both directions. M8 has interleaved 2 um straps on a 6 um pitch, the
-densest that its width and long-wire spacing allow (M8 and M9 carry no signals). M7 pairs stand on
-5.4 um, twice T17's density, except in the corridors beside the table macros. M6 pairs stay on 10.8
-um, with one pair along the channel's middle, which is the mouths' only path to the grid. The table
-macros' M4 rails are picked up by M5 straps on 5.4 um, as in T17. The drop estimates that chose this
-grid are in the run records (supply-grid estimates, checkerboard study), with the denser M5, M6 and
-M7 that the estimates favoured and global routing could not take in the spine of the five-beat
-merge (runs T21 to T27).
-
-On the final layout (run T17) the sign-off analysis reads 4.85% on VDD and 5.53% on VSS at the table
-macros, and every load of the top is over its 1.6%. Most of the design's power is the macros' clock pins,
-which are clocked in every cycle: 115 of a partition's 146.3 mW are its SRAMs. Clock gates at the macros
-and M7 straps on half the pitch are the remedies that the estimates of the run record of T18, P8 and T19
-support.
+With T40's grid and the gated design, the estimate that reproduces the sign-off analysis read about 2%
+at the spine's logic and the table macros and 1.83% at the partition pins, because the partitions'
+current reaches them through M7 alone. M6 on 5.4 um takes the logic and the table macros to about
+1.4%, and the partitions' own M7 takes their pins to about 1.4% (run record of T41 and T42). On T42's
+routed layout, at its sign-off power and each partition at 98.47 mW, the same estimate reads 1.48% on
+VDD and 1.67% on VSS, worst at the spine's logic by the north merge, with the table macros at 1.44% and
+1.08% and the partition pins at 1.37% and 1.34%. T40's sign-off run read 3.76% and 2.69% at the table
+macros. The partition's own drop is 0.46% and 0.47% on P9, against its 0.6%.
 
 Sizes and margins
 -----------------
 
-The sizes below come from the cell estimates of the requirements and an assumed 0.13 um2 a cell after
-scan. They are estimates and will be replaced by the synthesis and layout figures, each with the name of
-the run that made it.
+The plan sized both levels from the cell estimates of the requirements and an assumed 0.13 um2 a cell
+after scan. The table keeps those estimates beside the synthesis and layout figures of the runs that
+followed.
 
 .. list-table:: Area estimates
    :header-rows: 1
@@ -1072,6 +865,10 @@ the run that made it.
    * - Measured, five-beat merge
      - 55,380 cells, 9,166 um2, 185.328 x 128.250 um (run P9)
      - 59,170 cells, 9,633 um2, die 425.088 x 266.490 um (run T40)
+   * - Measured, gated top registers
+     - as P9
+     - 39,385 cells by synthesis (42,456 on T40), 59,446 placed cells and 9,575 um2 (run T41),
+       die 425.088 x 266.490 um
 
 The partition outline of 24,190 um2 less its macros leaves 12,960 um2, which puts the estimate at 65.6%
 as utilization is defined. The spine needs 6,800 + 2,250 um2 over the die height of 262 um, about 35 um.
@@ -1079,7 +876,11 @@ The die is then 2 x 192 + 35 = 419 um wide and 2 x 126 + 10 = 262 um tall, a rat
 
 As laid out since the merge's queues moved into the partitions, the partition's aspect of 1.445
 gives a die of 23,768 um2 (at most 24,000 by the outline goal) and the top a spine of 54.432 um, a die
-of 113,282 um2 (at most 115,500) and a ratio of 1.595 (runs P9 and T40).
+of 113,282 um2 (at most 115,500) and a ratio of 1.595 (runs P9 and T40). The clock gates of the binning
+unit and the dispatcher took about 2,900 enable multiplexers out of the top's netlist. Sized at 66%,
+its spine would narrow to 52.704 um and the ratio fall to 1.589, under its 1.592, so the outline of T40
+is kept and the top's utilization is 62.49% (run T41), under its 64.5%. No spine meets both, since
+64.5% needs about 53.0 um, a ratio of 1.590.
 
 The real placement density is higher, because halos and pin channels are counted as free area. A halo of
 ``h`` around a 16.72 x 42.0 um macro takes ``2h(16.72 + 42.0) + 4h^2``, which is 121 um2 at 1 um. With a
@@ -1120,5 +921,5 @@ real density of each level next to the utilization.
      - 1,916 tracks
    * - Static IR drop
      - 3% at 1.25 times the load
-     - 1.6% top + 0.8% partition at the load
+     - 1.8% top + 0.6% partition at the load
      - the 1.25 load factor

@@ -543,6 +543,36 @@ router's fault count.
      - 0
      - 9,104.2 and 9,633.6
      - ``r1_release.rst``
+   * - P9b
+     - ``bqu_partition``
+     - P9 signed off again against 0.6% of drop, with the gated top's bench (commit ``b984a4f``)
+     - +3.8 at sign-off
+     - 0
+     - +4.5 at sign-off
+     - n/a
+     - 0
+     - 9,104.2
+     - ``t41_t42_gated_clocks.rst``
+   * - T41
+     - ``bqu_top``
+     - GDS: gated table write clocks and top registers (``d9710ba``), M6 on 5.4 um, the partitions' own M7 on 2.7 um
+     - -46.0
+     - -586.1
+     - +6.1
+     - 9 edges short after repair
+     - 73
+     - 9,575.3
+     - ``t41_t42_gated_clocks.rst``
+   * - T42
+     - ``bqu_top``
+     - ECO, stopped: T41 with the table macros' pins fed from register leaves
+     - -23.9 after routing
+     - not recorded
+     - -9.4 after routing
+     - tightest 135%
+     - not converging
+     - 9,599.8 at global route
+     - ``t41_t42_gated_clocks.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top
