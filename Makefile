@@ -104,10 +104,12 @@ synth-partition-lanes4: $(BUILD)/bqu_partition_lanes4/1_synth.v
 # STAMP_WORDS is private and set on every stamp. A target-specific value is otherwise inherited
 # by prerequisites, so a stamp without words of its own, reached from a later stage, took other
 # words than the same stamp made on its own, and its stage ran again.
+# A stamp's new text goes to a file of the shell's own, since CI runs makes side by side that
+# read the same stamps
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_WORDS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_WORDS)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FORCE:
