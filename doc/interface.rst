@@ -286,7 +286,7 @@ Loading MBIST_RUN clears the status held in the TAP and requests a run. The requ
 down r1 w0; r0``) at 1.5 GHz. The partitions' 256-word macros take about 2,600 cycles. While the request is
 high the engines own the macros and the functional logic is held in reset, so the stream ports are closed.
 When every engine has finished, ``done`` rises with the pass bits. The TAP copies them into its own
-registers when the synchronized ``done`` rises, and holds them until the next MBIST_RUN or TAP reset.
+registers when the synchronized ``done`` rises, and holds them until the next MBIST_RUN or ``trst_n``. A Test-Logic-Reset reached with TMS keeps it.
 Loading any other instruction drops the request. The functional logic then leaves reset as it does after
 a core reset, and the next result carries ``res_tuser``.
 
@@ -343,7 +343,7 @@ exactly one result, in the order of the centroids. Once the beat with ``qry_tlas
 been taken, ``qry_tready`` stays low until the next frame's query phase.
 
 Results of a frame with the error flag have the right tags, order and error bit, but their counts and
-indices are not specified beyond a count of at most K.
+indices are not specified beyond a count of at most K. Their packets keep the format of the result stream.
 
 Queries
 -------
@@ -446,11 +446,13 @@ is registered at the pin on both sides of the boundary. The clock, reset and tes
    * - ``rst_core_n``
      - 1
      - in
-     - Synchronous reset, active low, from the top's synchronizer through two pipeline flops
+     - Synchronous reset, active low, from the top's synchronizer through two pipeline flops. The
+       partition registers it once more, so it acts from the second rising edge at which it is low.
    * - ``wr_valid``, ``wr_slot``, ``wr_data``
      - 1, 12, 64
      - in
-     - Scatter write of one point to one slot
+     - Scatter write of one point to one slot. A query sees every write that reaches the pins in the
+       same cycle as the query or earlier.
    * - ``qry_valid``, ``qry_ready``, ``qry_data``
      - 1, 1, 299
      - in, out, in
@@ -466,7 +468,8 @@ is registered at the pin on both sides of the boundary. The clock, reset and tes
    * - ``bist_run``
      - 1
      - in
-     - MBIST request
+     - MBIST request. While it is high the functional logic is held in reset. Once it falls the
+       partition works as after a reset, and its point store must be written again.
    * - ``bist_done``, ``bist_pass``
      - 1, 16
      - out
@@ -504,5 +507,6 @@ so ready is a flow-control level rather than a per-beat handshake. A beat is sen
 valid is high. The sender may raise valid only in cycles in which its registered copy of ready is high.
 The receiver raises ready only while it has room for the beats it has received and for one beat on each
 ready that the sender may still act on. The partition's query queue keeps room for at least 6 more
-queries than it has received. The merge counts as received the beats in its queue and the one at its pins,
+queries than it holds, its input register included, so the sender may raise valid in cycle c only if
+``qry_ready`` was high in cycle c - d, for a fixed d of 1 to 4 (the dispatcher's d is 2). The merge counts as received the beats in its queue and the one at its pins,
 and raises ``res_ready`` only while these, its two previous readies and the new one fit in its queue.
