@@ -168,8 +168,8 @@ module bqu_dispatch (
 
   // Queue of resolved queries
   logic [ENTRIES-1:0]      entry_complete;
-  logic [63:0]             entry_data [ENTRIES];
-  logic [8:0][25:0]        entry_rows [ENTRIES];
+  logic [ENTRIES-1:0][63:0]       entry_data;
+  logic [ENTRIES-1:0][8:0][25:0] entry_rows;
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
   logic [1:0]              entries_used;
