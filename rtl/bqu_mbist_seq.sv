@@ -1,10 +1,13 @@
 // MBIST sequencer. The TAP's request is synchronized into clk_core, where it starts the
-// partitions' engines and the engine of the eight table macros at once. Done rises when
-// all five engines are done, together with the 72 pass bits that the TAP copies.
+// partitions' engines and the engine of the eight table macros at once, and holds the
+// functional logic in reset. A toggle of the restart request while the request stays high
+// drops the engines' run for one cycle, so that they start again. Done rises when all five
+// engines are done, together with the 72 pass bits that the TAP copies.
 module bqu_mbist_seq (
   input  logic             clk,
   input  logic             core_reset,
   input  logic             run_request,
+  input  logic             restart_request,
   output logic             active,
 
   // Partitions
@@ -28,6 +31,9 @@ module bqu_mbist_seq (
 );
 
   logic             run_core;
+  logic             restart_core;
+  logic             restart_q;
+  logic             engine_run;
   logic             run_q;
   logic [3:0]       part_done_q;
   logic [3:0][15:0] part_pass_q;
@@ -40,17 +46,32 @@ module bqu_mbist_seq (
     .data_out(run_core)
   );
 
+  bqu_sync u_restart_sync (
+    .clk     (clk),
+    .data_in (restart_request),
+    .data_out(restart_core)
+  );
+
+  always_ff @(posedge clk) begin
+    restart_q <= restart_core;
+  end
+
   // The functional logic stays in reset until the table engine has let go of the macros,
-  // so that the clear phase that follows is not masked by the wrappers' BIST mux.
+  // so that the clear phase that follows is not masked by the wrappers' BIST mux. A restart
+  // keeps it there, because the request stays high.
   assign active = run_core || table_bist_active;
+
+  // The partitions hold their functional logic while bist_run is high or their engine is
+  // active, which covers a drop of exactly one cycle.
+  assign engine_run = run_core && restart_core == restart_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       run_q         <= 1'b0;
       part_bist_run <= '0;
     end else begin
-      run_q         <= run_core;
-      part_bist_run <= {4{run_core}};
+      run_q         <= engine_run;
+      part_bist_run <= {4{engine_run}};
     end
   end
 

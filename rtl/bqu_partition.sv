@@ -49,10 +49,13 @@ module bqu_partition #(
   logic core_reset;
   logic reset;
   logic mbist_active;
+  logic bist_run_q;
 
+  // The functional logic is held while bist_run is high or the engine owns the macros. A
+  // restart drops bist_run for one cycle, which the engine's active flag covers.
   always_ff @(posedge clk_core) begin
     core_reset <= !rst_core_n;
-    reset      <= !rst_core_n || mbist_active;
+    reset      <= !rst_core_n || mbist_active || bist_run_q;
   end
 
   // Input pin registers
@@ -64,7 +67,6 @@ module bqu_partition #(
   logic         res_ready_q;
   logic [31:0]  radius_sq_q;
   logic [5:0]   k_q;
-  logic         bist_run_q;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -123,6 +125,7 @@ module bqu_partition #(
   bqu_query_queue u_query_queue (
     .clk          (clk_core),
     .reset        (reset),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .in_valid     (qry_valid_q),
     .in_data      (qry_data_q),
@@ -155,6 +158,7 @@ module bqu_partition #(
   ) u_walker (
     .clk          (clk_core),
     .reset        (reset),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .reserve      (reserve),
     .release_count(release_count),
@@ -194,6 +198,7 @@ module bqu_partition #(
   ) u_store (
     .clk        (clk_core),
     .reset      (reset),
+    .test_mode  (test_mode),
     .test_reset (core_reset),
     .scan_en    (scan_en),
     .write_valid(wr_valid_q),
@@ -350,6 +355,7 @@ module bqu_partition #(
   ) u_result_queue (
     .clk          (clk_core),
     .reset        (reset),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .list_done    (list_done),
     .list_count   (list_count),

@@ -8,6 +8,7 @@ module bqu_port_stage #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
   input  logic        close_next,
 
   // Port
@@ -84,11 +85,14 @@ module bqu_port_stage #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
@@ -130,7 +134,7 @@ module bqu_port_stage #(
 
     // A beat let in after the last one would still wait here or in the slice
     a_drained : assert property (@(posedge clk)
-      disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+      disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
       $fell(open_level) |-> slice_fill == 3'b000 && !valid_q)
       else $error("query beat taken after the frame's last");
   end else begin : g_point
@@ -172,7 +176,7 @@ module bqu_port_stage #(
     // The hold is long enough only if the binning takes every beat from the slice the cycle
     // after it arrives there, in a phase that is still open
     a_straight : assert property (@(posedge clk)
-      disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+      disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
       valid_q |=> slice_fill == 3'b001 && slice_drain)
       else $error("point beat not taken by the binning two cycles after the port");
   end

@@ -8,6 +8,7 @@ module bqu_range_walker #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   test_mode,
   input  logic                   scan_en,
 
   input  logic [1:0]             reserve,
@@ -131,16 +132,19 @@ module bqu_range_walker #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
   a_credit_range : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     credits <= CREDIT_W'(RESULT_DEPTH))
     else $error("result reservation above the queue depth");
 

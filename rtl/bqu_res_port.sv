@@ -8,6 +8,7 @@ module bqu_res_port #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
   input  logic             close_next,
 
   // Port
@@ -97,40 +98,43 @@ module bqu_res_port #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
   // Count and flag in step, and never more than two entries full
   a_count : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     count_q != 2'd3 && valid_q == (count_q != 2'd0))
     else $error("result entry count out of range or out of step with the valid flag");
 
   // Select copies follow the pointer. The reset brings them in step, and the check starts
   // from there because a simulator may start every register at zero before the first reset.
-  a_select_reset : assert property (@(posedge clk)
+  a_select_reset : assert property (@(posedge clk) disable iff (test_mode !== 1'b0)
     reset === 1'b1 |=> select1_q == {GROUPS{pointer_q}} && select0_q == {GROUPS{!pointer_q}})
     else $error("result select copies not in step with the read pointer after reset");
 
-  a_select : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_select : assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0)
     select1_q == {GROUPS{pointer_q}} && select0_q == {GROUPS{!pointer_q}}
     |=> select1_q == {GROUPS{pointer_q}} && select0_q == {GROUPS{!pointer_q}})
     else $error("result select copy out of step with the read pointer");
 
   // A beat offered and not taken stays, with its data
   a_hold : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     port_valid && !port_ready && !close_next |=> port_valid && $stable(port_data))
     else $error("result beat changed or withdrawn before it was taken");
 
   // A packet is sent without a gap
   a_packet : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     port_valid && port_ready && !port_data[LAST] && !close_next |=> port_valid)
     else $error("res_tvalid dropped inside a packet");
 

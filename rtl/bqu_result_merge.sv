@@ -9,6 +9,7 @@ module bqu_result_merge #(
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_mode,
 
   // Partition results, registered at the pins
   input  logic [3:0]        part_res_valid,
@@ -170,18 +171,21 @@ module bqu_result_merge #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
   // A queue never takes more beats than it holds
   for (genvar p = 0; p < 4; p++) begin : g_check
     a_no_overrun : assert property (@(posedge clk)
-      disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+      disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
       int'(count[p]) + int'(pin_valid[p]) - int'(pop[p]) <= DEPTH)
       else $error("result queue %0d overrun", p);
   end

@@ -7,6 +7,7 @@ module bqu_result_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
   input  logic             scan_en,
 
   input  logic             list_done,
@@ -115,21 +116,24 @@ module bqu_result_queue #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
   a_no_overflow : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     !(list_done && 32'(stored_count) + 32'(stored_beats) > DEPTH))
     else $error("result queue overflow");
 
   a_reserve_covers_list : assert property (@(posedge clk)
-    disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+    disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
     !(list_done && list_reserve < beats))
     else $error("list longer than its reservation");
 

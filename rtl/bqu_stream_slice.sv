@@ -13,6 +13,7 @@ module bqu_stream_slice #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             open_next,
   input  logic             close_next,
@@ -41,11 +42,14 @@ module bqu_stream_slice #(
   // Assertions wait for the first reset. From a random start state the reset register can read
   // low before the pin's reset has reached it, while the other registers hold values that no
   // reset has set. The flag is read as sampled, since a disable condition otherwise sees the
-  // new values of the edge that sets it.
+  // new values of the edge that sets it. Test mode clears the flag, because shift and capture
+  // leave registers in states that no functional run reaches, until the next reset.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset === 1'b1)
+    if (test_mode !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset === 1'b1)
       reset_seen <= 1'b1;
   end
 
@@ -183,7 +187,7 @@ module bqu_stream_slice #(
 
     // A staged beat always finds room
     a_skid_room : assert property (@(posedge clk)
-      disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+      disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
       !(push && !pop && tail_valid_q))
       else $error("result beat arrived with both entries and the skid full");
   end else begin : g_skid
@@ -277,7 +281,7 @@ module bqu_stream_slice #(
 
       // A staged beat always finds room
       a_room : assert property (@(posedge clk)
-        disable iff (reset !== 1'b0 || !$sampled(reset_seen))
+        disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !$sampled(reset_seen))
         !(in_valid && !main_free && spare_valid_q))
         else $error("staged beat arrived with every slice register full");
     end else begin : g_direct

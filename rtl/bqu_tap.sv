@@ -1,5 +1,7 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register. It selects test mode and
-// MBIST, and holds the MBIST status in tck registers, copied when the synchronized done rises.
+// MBIST, and holds the MBIST status in tck registers, copied when the synchronized done rises
+// after an MBIST_RUN loaded since the last trst_n. Each load of MBIST_RUN toggles mbist_restart,
+// so that a load while it is current starts the engines again without dropping the request.
 // tdo is a rising-edge register that presents the bit a standard TAP would drive on the
 // following falling edge.
 module bqu_tap (
@@ -11,6 +13,7 @@ module bqu_tap (
 
   output logic        test_mode,
   output logic        mbist_run,
+  output logic        mbist_restart,
   input  logic        mbist_done,
   input  logic [71:0] mbist_pass
 );
@@ -51,6 +54,8 @@ module bqu_tap (
 
   logic        done_tck;
   logic        done_tck_q;
+  logic        run_loaded;
+  logic        run_load;
   logic        status_done;
   logic [71:0] status_pass;
 
@@ -122,7 +127,7 @@ module bqu_tap (
       ir_shift  <= ir_shift_next;
       dr_shift  <= dr_shift_next;
       test_mode <= ir_next == INSTR_SCAN;
-      mbist_run <= ir_next == INSTR_MBIST_RUN && !(state == UPDATE_IR && ir == INSTR_MBIST_RUN);
+      mbist_run <= ir_next == INSTR_MBIST_RUN;
       if (state_next == SHIFT_DR) begin
         tdo <= dr_shift_next[0];
       end else if (state_next == SHIFT_IR) begin
@@ -133,8 +138,9 @@ module bqu_tap (
     end
   end
 
-  // MBIST status, copied when the synchronized done rises. Loading MBIST_RUN while it is
-  // current drops the request for one cycle, so that a new run starts.
+  // MBIST status
+  assign run_load = state == UPDATE_IR && ir_shift == INSTR_MBIST_RUN;
+
   bqu_sync u_done_sync (
     .clk     (tck),
     .data_in (mbist_done),
@@ -142,17 +148,22 @@ module bqu_tap (
   );
 
   always_ff @(posedge tck or negedge trst_n) begin
-    // A done still high from an earlier run must not be copied after a TAP reset.
+    // The synchronizer keeps its state through trst_n, and the core's done stays high after a
+    // run, so only a rise after an MBIST_RUN loaded since the TAP reset is copied.
     if (!trst_n) begin
-      done_tck_q  <= 1'b1;
-      status_done <= 1'b0;
-      status_pass <= '0;
+      done_tck_q    <= 1'b1;
+      run_loaded    <= 1'b0;
+      mbist_restart <= 1'b0;
+      status_done   <= 1'b0;
+      status_pass   <= '0;
     end else begin
       done_tck_q <= done_tck;
-      if (state == UPDATE_IR && ir_shift == INSTR_MBIST_RUN) begin
-        status_done <= 1'b0;
-        status_pass <= '0;
-      end else if (done_tck && !done_tck_q) begin
+      if (run_load) begin
+        run_loaded    <= 1'b1;
+        mbist_restart <= !mbist_restart;
+        status_done   <= 1'b0;
+        status_pass   <= '0;
+      end else if (run_loaded && done_tck && !done_tck_q) begin
         status_done <= 1'b1;
         status_pass <= mbist_pass;
       end

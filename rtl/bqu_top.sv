@@ -115,6 +115,7 @@ module bqu_top (
 
   // TAP and MBIST
   logic        mbist_request;
+  logic        mbist_restart;
   logic        mbist_done;
   logic [71:0] mbist_pass;
 
@@ -125,9 +126,10 @@ module bqu_top (
     .tdi       (tdi),
     .tdo       (tdo),
     .test_mode (test_mode_tap),
-    .mbist_run (mbist_request),
-    .mbist_done(mbist_done),
-    .mbist_pass(mbist_pass)
+    .mbist_run    (mbist_request),
+    .mbist_restart(mbist_restart),
+    .mbist_done   (mbist_done),
+    .mbist_pass   (mbist_pass)
   );
 
   logic [3:0]       part_bist_run;
@@ -146,6 +148,7 @@ module bqu_top (
     .clk              (clk),
     .core_reset       (core_reset),
     .run_request      (mbist_request),
+    .restart_request  (mbist_restart),
     .active           (mbist_active),
     .part_bist_run    (part_bist_run),
     .part_bist_done   (part_bist_done),
@@ -177,6 +180,7 @@ module bqu_top (
   ) u_pts_port (
     .clk          (clk),
     .reset        (func_reset),
+    .test_mode    (test_mode),
     .close_next   (port_close_next),
     .port_valid   (pts_tvalid),
     .port_ready   (pts_tready),
@@ -200,6 +204,7 @@ module bqu_top (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (func_reset),
+    .test_mode   (test_mode),
     .open_next   (1'b0),
     .close_next  (1'b0),
     .in_valid    (pts_stage_valid),
@@ -237,6 +242,7 @@ module bqu_top (
   ) u_qry_port (
     .clk          (clk),
     .reset        (func_reset),
+    .test_mode    (test_mode),
     .close_next   (port_close_next),
     .port_valid   (qry_tvalid),
     .port_ready   (qry_tready),
@@ -260,6 +266,7 @@ module bqu_top (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (func_reset),
+    .test_mode   (test_mode),
     .open_next   (1'b0),
     .close_next  (1'b0),
     .in_valid    (qry_stage_valid),
@@ -498,6 +505,7 @@ module bqu_top (
   bqu_result_merge u_merge (
     .clk           (clk),
     .reset         (func_reset),
+    .test_mode     (test_mode),
     .part_res_valid(part_res_valid),
     .part_res_data (part_res_data),
     .part_res_last (part_res_last),
@@ -527,6 +535,7 @@ module bqu_top (
     .clk         (clk),
     .scan_en     (scan_en),
     .reset       (func_reset),
+    .test_mode   (test_mode),
     .open_next   (1'b0),
     .close_next  (1'b0),
     .in_valid    (merge_valid),
@@ -552,6 +561,7 @@ module bqu_top (
   ) u_res_port (
     .clk         (clk),
     .reset       (func_reset),
+    .test_mode   (test_mode),
     .close_next  (port_close_next),
     .port_valid  (res_tvalid),
     .port_ready  (res_tready),

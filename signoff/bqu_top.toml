@@ -93,6 +93,11 @@ reason = "MBIST request from tck, a level held for the whole run"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_tap.mbist_restart*"]
+reason = "MBIST restart from tck, a toggle at each load of MBIST_RUN, held until the next one"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_mbist.done*"]
 reason = "MBIST done from the core, a level held until the next run"
 

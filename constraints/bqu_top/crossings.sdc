@@ -12,7 +12,8 @@ set_max_delay 666.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # MBIST request, tck to the core
-# The request is a level into u_mbist.u_run_sync, bounded to one core period.
+# The request and the restart toggle are levels into u_mbist.u_run_sync and
+# u_mbist.u_restart_sync, bounded to one core period.
 set_max_delay 666.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]

@@ -1,6 +1,6 @@
 # MBIST request, tck to scan_clk
-# In test mode the request still enters u_mbist.u_run_sync, now clocked by scan_clk, and is
-# bounded to one core period as in functional mode.
+# In test mode the request and the restart toggle still enter their synchronizers in u_mbist,
+# now clocked by scan_clk, and are bounded to one core period as in functional mode.
 set_max_delay 666.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks scan_clk]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks scan_clk]
