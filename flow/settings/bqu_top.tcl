@@ -92,9 +92,10 @@ proc core_m5_offset { die_width } {
   expr { ($die_width - ($count - 1) * $core_m5_pitch - $pair) / 2 }
 }
 
-# Half-width of the strip at each mouth's inner edge that takes no M5 straps (um); with the
-# M5 pitch of 5.4 um it clears one pair
-set mouth_strap_clearance 1.8
+# Half-width of the strip at each mouth's inner edge that takes no M5 straps (um). At 1.8 the
+# pair 2.3 um inside the west mouth's edge stayed, and the router left 40 faults beside it on
+# M2 to M5 (run T41); 3.0 clears the pairs on both sides of the edge.
+set mouth_strap_clearance 3.0
 
 # Supply layers above the platform's resistance table
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
