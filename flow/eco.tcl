@@ -51,6 +51,34 @@ proc hold_misses { threshold setup_room } {
   puts "eco: $tight endpoints under the hold threshold have under $setup_room ps of setup slack and get no buffer"
   lsort -unique $pins
 }
+
+# Those tight endpoints whose single driver can take a slower threshold voltage of the same cell
+# get it instead, if their setup slack keeps swap_room: the twin's pins lie where the cell's do, so
+# the wires stay. P10's port input wr_slot[3] met hold by 5.3 ps in the flow with 85 ps of setup
+# slack, and sign-off read it 1.2 ps short.
+proc slower_drivers { threshold setup_room swap_room } {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if { $setup >= $setup_room || $setup < $swap_room } { continue }
+    set net [get_nets -of_objects $pin]
+    if { [llength [get_pins -of_objects $net -filter "direction == input"]] != 1 } { continue }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } { continue }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if { [regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } {
+      set twin ${base}_ASAP7_75t_L
+    } elseif { [regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
+      set twin ${base}_ASAP7_75t_R
+    } else {
+      continue
+    }
+    dict set swaps [get_full_name $inst] $twin
+  }
+  return $swaps
+}
 # Early-clocked port registers that sign-off's port skew limit cannot take: those whose clock
 # arrives more than skew_patch_ps ahead of the register nearest the mean arrival get a buffer
 # of their own on the net above their leaf, one for each such net. The paths they launch then
@@ -127,6 +155,16 @@ if { [dict size $early_groups] > 0 || [llength $misses] > 0 } {
     }
     incr index
   }
+  # Hold at tight endpoints, by a slower twin of the driving cell
+  set swap_count 0
+  if { [info exists hold_patch_swap_room] } {
+    dict for {name twin} [slower_drivers $hold_patch_slack $hold_patch_setup_room $hold_patch_swap_room] {
+      set inst [$block findInst $name]
+      puts "eco: $name [[$inst getMaster] getName] to $twin"
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr swap_count
+    }
+  }
   global_connect
   detailed_placement
   foreach inst [$block getInsts] {
@@ -140,7 +178,8 @@ if { [dict size $early_groups] > 0 || [llength $misses] > 0 } {
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter 24 -verbose 1
   extract_and_read 6_3_eco
-  puts [format "eco: %d skew and %d hold buffers patched in, setup %.1f ps, hold %.1f ps" $skew_index $index \
+  puts [format "eco: %d skew and %d hold buffers patched in, %d drivers slowed, setup %.1f ps, hold %.1f ps" \
+    $skew_index $index $swap_count \
     [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
 }
 

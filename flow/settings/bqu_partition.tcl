@@ -58,6 +58,9 @@ set hold_patch_cell BUFx2_ASAP7_75t_R
 # Setup slack that an endpoint must have to take the buffer: a patched port input of P6 took
 # 79 ps with the slew of its weak driver and missed setup by 38 ps
 set hold_patch_setup_room 100
+# Below that room, an endpoint's single driver may take its slower threshold voltage instead,
+# while the endpoint keeps this much setup slack (ps)
+set hold_patch_swap_room 20
 
 # Routing
 set route_adjustments {}
