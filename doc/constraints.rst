@@ -251,11 +251,12 @@ remove the bound.
      - ``func``, ``mbist``, ``tap``
    * - MBIST request
      - ``tck`` to ``clk_core`` (``scan_clk`` in test mode)
-     - ``u_mbist.u_run_sync``
+     - ``u_mbist.u_run_sync`` and ``u_mbist.u_restart_sync``
      - every mode
    * - MBIST done and pass bits
      - ``clk_core`` (``scan_clk``) to ``tck``
-     - done through ``u_tap.u_done_sync``, pass bits copied when the synchronized done rises
+     - done through ``u_tap.u_done_sync``, pass bits copied when the synchronized done rises after an
+       MBIST_RUN load
      - every mode
    * - ``rst_core_n``, ``rst_ring_n``
      - pin to ``clk_core``, ``clk_ring``

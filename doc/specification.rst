@@ -667,11 +667,15 @@ period, so their data is stable before the qualifier arrives through its synchro
        waits for the transfer in progress. The handshake recovers from a reset of either side alone.
    * - MBIST request
      - ``tck`` to ``clk_core``
-     - One level, through a ``bqu_sync``
+     - Two levels, each through a ``bqu_sync``: the request, high while MBIST_RUN is current, and a
+       restart toggle that changes at each load of MBIST_RUN. A change of the toggle drops the engines'
+       run for one core cycle, while the request keeps the functional logic in reset.
    * - MBIST done and pass bits
      - ``clk_core`` to ``tck``
      - ``done`` passes a ``bqu_sync``. The pass bits are steady from before ``done`` rises until the next
-       run, and the TAP copies them when the synchronized ``done`` rises.
+       run, and the TAP copies them when the synchronized ``done`` rises after an MBIST_RUN loaded since
+       the last ``trst_n``. The synchronizer has no reset, and ``done`` stays high after a run, so an
+       unqualified copy would take a power-up state or an earlier run's ``done`` as a finished run.
    * - ``test_mode``
      - ``tck`` to all
      - Static in each mode and taken as a constant by the timing of every mode. It changes only with the

@@ -104,28 +104,6 @@ foreach box $partition_boxes {
   lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m7 $x0 [$box yMin] $x1 [$box yMax]]
 }
 set m5 [[ord::get_db_tech] findLayer M5]
-# No M5 straps in the corridors beside the table macros either. They have no rows, and the
-# partitions' wires there leave their M4 pins on M5.
-set halo [expr { round($regfile_halo * $dbu) }]
-set die_middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] ne $regfile_master } { continue }
-  set box [$inst getBBox]
-  foreach partition $partition_boxes {
-    if { [$box xMax] < $die_middle && [$partition xMax] < $die_middle } {
-      set x0 [$partition xMax]
-      set x1 [expr { [$box xMin] - $halo }]
-    } elseif { [$box xMin] > $die_middle && [$partition xMin] > $die_middle } {
-      set x0 [expr { [$box xMax] + $halo }]
-      set x1 [$partition xMin]
-    } else {
-      continue
-    }
-    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m5 $x0 \
-      [expr { [$box yMin] - $halo }] $x1 [expr { [$box yMax] + $halo }]]
-    break
-  }
-}
 foreach region [[ord::get_db_block] getRegions] {
   if { ![string match *_mouth [$region getName]] } { continue }
   foreach box [$region getBoundaries] {
