@@ -6,22 +6,32 @@ TARGETS_RUN = $(OPENROAD) -no_init -exit checks/placed_targets.tcl
 
 .PHONY: targets-partition targets-top targets-selftest
 
+# $(1) level, $(2) settings of both runs, $(3) settings of the placed run. The placed run is made
+# even when the floorplan's fails, and a run that ends without its verdict line adds a FAIL line.
+define run_targets
+	status=0; \
+	LEVEL=$(1) MODE=floorplan DEF=$(BUILD)/$(1)/2_floorplan.def $(2) \
+	  $(TARGETS_RUN) > $(TARGETS_DIR)/$(1)_floorplan.log 2>&1 || status=1; \
+	LEVEL=$(1) MODE=placed DEF=$(BUILD)/$(1)/4_place.def $(2) $(3) \
+	  $(TARGETS_RUN) > $(TARGETS_DIR)/$(1)_placed.log 2>&1 || status=1; \
+	for mode in floorplan placed; do \
+	  grep -h -e '^pass' -e '^FAIL' -e '^targets' $(TARGETS_DIR)/$(1)_$$mode.log; \
+	  grep -q '^targets \(PASS\|FAIL\)' $(TARGETS_DIR)/$(1)_$$mode.log || \
+	    { status=1; echo "FAIL targets_$$mode no verdict"; grep rror $(TARGETS_DIR)/$(1)_$$mode.log; }; \
+	done; exit $$status
+endef
+
 targets-partition: $(BUILD)/bqu_partition/4_place.odb
 	@mkdir -p $(TARGETS_DIR)
-	LEVEL=bqu_partition MODE=floorplan DEF=$(BUILD)/bqu_partition/2_floorplan.def $(TARGETS_RUN) \
-	  > $(TARGETS_DIR)/bqu_partition_floorplan.log 2>&1 || { grep -e '^FAIL' -e '^targets' -e rror $(TARGETS_DIR)/bqu_partition_floorplan.log; exit 1; }
-	LEVEL=bqu_partition MODE=placed DEF=$(BUILD)/bqu_partition/4_place.def REPORT=$(TARGETS_DIR)/bqu_partition.txt \
-	  $(TARGETS_RUN) > $(TARGETS_DIR)/bqu_partition_placed.log 2>&1 || { grep -e '^FAIL' -e '^targets' -e rror $(TARGETS_DIR)/bqu_partition_placed.log; exit 1; }
-	@grep -h -e '^pass' -e '^FAIL' -e '^targets' $(TARGETS_DIR)/bqu_partition_floorplan.log $(TARGETS_DIR)/bqu_partition_placed.log
+	@$(call run_targets,bqu_partition,,REPORT=$(TARGETS_DIR)/bqu_partition.txt)
 
-targets-top: $(BUILD)/bqu_top/4_place.odb targets-partition
+# The partition's run writes its shortest chain, which the top's chains are held to. Its lines
+# stay in a log of their own, so that none of them is taken for an item of the top.
+targets-top: $(BUILD)/bqu_top/4_place.odb
 	@mkdir -p $(TARGETS_DIR)
-	LEVEL=bqu_top MODE=floorplan DEF=$(BUILD)/bqu_top/2_floorplan.def BLOCK_LEF=$(PARTITION_VIEWS)/bqu_partition.lef \
-	  $(TARGETS_RUN) > $(TARGETS_DIR)/bqu_top_floorplan.log 2>&1 || { grep -e '^FAIL' -e '^targets' -e rror $(TARGETS_DIR)/bqu_top_floorplan.log; exit 1; }
-	LEVEL=bqu_top MODE=placed DEF=$(BUILD)/bqu_top/4_place.def BLOCK_LEF=$(PARTITION_VIEWS)/bqu_partition.lef \
-	  PARTITION_TARGETS=$(TARGETS_DIR)/bqu_partition.txt \
-	  $(TARGETS_RUN) > $(TARGETS_DIR)/bqu_top_placed.log 2>&1 || { grep -e '^FAIL' -e '^targets' -e rror $(TARGETS_DIR)/bqu_top_placed.log; exit 1; }
-	@grep -h -e '^pass' -e '^FAIL' -e '^targets' $(TARGETS_DIR)/bqu_top_floorplan.log $(TARGETS_DIR)/bqu_top_placed.log
+	@$(MAKE) --no-print-directory targets-partition > $(TARGETS_DIR)/bqu_partition.out 2>&1 || \
+	  { echo "the partition's targets fail, see $(TARGETS_DIR)/bqu_partition.out"; exit 1; }
+	@$(call run_targets,bqu_top,BLOCK_LEF=$(PARTITION_VIEWS)/bqu_partition.lef,PARTITION_TARGETS=$(TARGETS_DIR)/bqu_partition.txt)
 
 # The check must fail on a placed top with a partition turned the wrong way and a result pin
 # moved to the west edge, and on a partition with one SRAM turned away from its partner.
@@ -59,18 +69,21 @@ bqu_top_ROUTED_VIEWS := BLOCK_LEF=$(abspath $(PARTITION_VIEWS))/bqu_partition.le
   BLOCK_LIB=$(abspath $(PARTITION_VIEWS))/bqu_partition_slow.lib
 
 # $(1) level, $(2) DEF, $(3) modes, $(4) log; names that match nothing are read from the log,
-# because the constraints' own budget procedures capture output
+# because the constraints' own budget procedures capture output. A session that ends without
+# its verdict line adds a FAIL line of its own.
 define run_routed
 	status=0; first=0; : > $(4); \
 	for mode in $(3); do \
 	  LEVEL=$(1) REPORTS=$(abspath $(BUILD)/$(1)/reports) DEF=$(2) \
 	  SDC_MODE=$$mode SDC_ONLY=$$first $($(1)_ROUTED_VIEWS) \
-	  $(OPENROAD) -no_init -exit $(ROUTED_CHECK) >> $(4) 2>&1 || status=1; first=1; \
+	  $(OPENROAD) -no_init -exit $(ROUTED_CHECK) > $(4).$$mode 2>&1 || status=1; first=1; \
+	  cat $(4).$$mode >> $(4); \
+	  grep -q '^routed \(PASS\|FAIL\)' $(4).$$mode || { status=1; echo "FAIL routed_$$mode no verdict" >> $(4); }; \
 	done; \
 	grep -h -e '^pass' -e '^FAIL' $(4); \
 	unmatched=$$(grep -c -e 'STA-036[0-9].* not found' -e 'no valid objects' $(4)); \
-	if [ "$$unmatched" -gt 0 ]; then status=1; echo "FAIL sdc_names                  $$unmatched constraint names match nothing" | tee -a $(4); \
-	  grep -e 'STA-036[0-9].* not found' $(4) | head -5; else echo "pass sdc_names                  0 constraint names match nothing" | tee -a $(4); fi; \
+	if [ "$$unmatched" -gt 0 ]; then status=1; echo "FAIL sdc_names                  $$unmatched (at most 0) constraint names match nothing" | tee -a $(4); \
+	  grep -e 'STA-036[0-9].* not found' $(4) | head -5; else echo "pass sdc_names                  0 (at most 0) constraint names match nothing" | tee -a $(4); fi; \
 	echo "routed $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 endef
 
@@ -145,8 +158,8 @@ flat-timing-selftest: $(BUILD)/bqu_top/6_final.odb $(BUILD)/bqu_partition/6_fina
 	echo 'set_clock_uncertainty -setup 420 [get_clocks clk_core]' >> $(FLAT_SELFTEST_DIR)/uncertainty/func.sdc
 	echo 'set_clock_uncertainty -hold 420 [get_clocks clk_core]' >> $(FLAT_SELFTEST_DIR)/uncertainty/func.sdc
 	-@$(call run_flat,$(FLAT_SELFTEST_DIR)/uncertainty/func.sdc,$(FLAT_SELFTEST_DIR)/uncertainty,$(FLAT_SELFTEST_DIR)/references.txt)
-	grep -q '^FAIL flat_setup' $(FLAT_SELFTEST_DIR)/uncertainty/flat_slow.log
-	grep -q '^FAIL flat_hold' $(FLAT_SELFTEST_DIR)/uncertainty/flat_fast.log
+	grep -q '^FAIL setup_slow' $(FLAT_SELFTEST_DIR)/uncertainty/flat_slow.log
+	grep -q '^FAIL hold_fast' $(FLAT_SELFTEST_DIR)/uncertainty/flat_fast.log
 	register=$$(awk '$$2 ~ /_DFF_P_$$/ { sub(/^\\/, "", $$2); print "u_part1/" $$2 "/CLK"; exit }' $(BUILD)/bqu_partition/6_final.v); \
 	awk -v register="$$register" '$$1 == "clk_core" { $$2 = register } { print }' $(FLAT_SELFTEST_DIR)/references.txt \
 	  > $(FLAT_SELFTEST_DIR)/partition_reference/references.txt

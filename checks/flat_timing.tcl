@@ -5,8 +5,9 @@
 # partitions were timed without wires, and hold into every partition's SRAMs read -36.8 ps where
 # the wired path reads +31.8 ps (run T17 with P7).
 # CORNER=slow|fast TOP_NETLIST= PARTITION_NETLIST= TOP_SPEF= PARTITION_SPEF= SDC= REPORT= LIBS=
-# MACRO_LIBS= REFERENCES=; prints its figure and ends in "flat CORNER PASS" or "flat CORNER FAIL",
-# and exits 1 on a failure.
+# MACRO_LIBS= REFERENCES=; prints one line per item, "pass|FAIL ITEM FIGURE (BOUND) text", with the
+# slack as setup_slow or hold_fast, ends in "flat CORNER PASS" or "flat CORNER FAIL", and exits 1 on
+# a failure.
 
 proc flat_design_failed { text } {
   puts "FAIL references   $text"
@@ -46,10 +47,11 @@ dict for { clock pin_name } $references {
     continue
   }
   set flat_latency [expr { ($early + $late) / 2 }]
-  set ok [expr { abs($flat_latency - $top_latency) <= $reference_tolerance }]
+  set offset [expr { abs($flat_latency - $top_latency) }]
+  set ok [expr { $offset <= $reference_tolerance }]
   if { !$ok } { incr reference_failures }
-  puts [format "%-4s reference_%-8s %s at %.1f ps flat, %.1f ps in the top's own timing (within %.1f)" \
-    [expr { $ok ? "pass" : "FAIL" }] $clock $pin_name $flat_latency $top_latency $reference_tolerance]
+  puts [format "%-4s reference_%-8s %.1f ps (at most %.1f) between %s at %.1f ps flat and %.1f ps in the top's own timing" \
+    [expr { $ok ? "pass" : "FAIL" }] $clock $offset $reference_tolerance $pin_name $flat_latency $top_latency]
 }
 set slack [worst_slack -$delay -corner $corner]
 set total [total_negative_slack -$delay -corner $corner]
@@ -62,7 +64,8 @@ report_checks -path_delay $delay -corner $corner -group_path_count 3 -format ful
   -digits 1 > [file rootname $::env(REPORT)]_paths.txt
 
 set ok [expr { $slack >= 0 }]
-puts [format "%-4s flat_%-8s %.1f ps" [expr { $ok ? "pass" : "FAIL" }] $check $slack]
+puts [format "%-4s %-17s %.1f ps (at least 0) worst %s slack across the hierarchy" \
+  [expr { $ok ? "pass" : "FAIL" }] ${check}_$corner $slack $check]
 set ok [expr { $ok && $reference_failures == 0 }]
 puts "flat $corner [expr { $ok ? "PASS" : "FAIL" }]"
 if { !$ok } { exit 1 }

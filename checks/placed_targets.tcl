@@ -3,7 +3,8 @@
 #   [BLOCK_LEF=...] [REPORT=...] [PARTITION_TARGETS=...]
 # MODE floorplan judges the utilization of the scan-inserted netlist; MODE placed judges the rest.
 #   openroad -exit checks/placed_targets.tcl
-# Prints one line per item and ends in "targets PASS" or "targets FAIL"; exits 1 on a failure.
+# Prints one line per item, "pass|FAIL ITEM FIGURE (BOUND) text", and ends in "targets PASS" or
+# "targets FAIL"; exits 1 on a failure.
 
 set level $::env(LEVEL)
 set def_file $::env(DEF)
@@ -12,11 +13,11 @@ set report_file [expr { [info exists ::env(REPORT)] ? $::env(REPORT) : "" }]
 set failures 0
 set lines {}
 
-proc item { name ok text } {
+proc item { name ok figure text } {
   global failures lines
   set verdict [expr { $ok ? "pass" : "FAIL" }]
   if { !$ok } { incr failures }
-  lappend lines [format "%-4s %-28s %s" $verdict $name $text]
+  lappend lines [format "%-4s %-28s %s %s" $verdict $name $figure $text]
 }
 
 # Specification targets
@@ -57,12 +58,15 @@ proc um { value } {
 # Flow settings
 set settings_file [file join [file dirname [info script]] .. flow settings $level.tcl]
 source $settings_file
-item settings_utilization [expr { abs($utilization * 100.0 - $target_utilization) < 0.01 }] \
-  "flow sizes the outline for [expr { $utilization * 100.0 }]% (target $target_utilization%)"
+set settings_percent [expr { $utilization * 100.0 }]
+item settings_utilization [expr { abs($settings_percent - $target_utilization) < 0.01 }] \
+  "[format %.2f $settings_percent]% (exactly $target_utilization)" "utilization the flow sizes the outline for"
+# The figure is the layer's number (7 for M7)
+set settings_layer [string range [lindex $signal_layers end] 1 end]
 item settings_top_layer [expr { [lindex $signal_layers end] eq $top_layer }] \
-  "signal layers $signal_layers (top layer $top_layer)"
+  "$settings_layer (exactly [string range $top_layer 1 end])" "top layer of the signal layers $signal_layers"
 item settings_chains [expr { $scan_chain_count == $chain_count }] \
-  "flow stitches $scan_chain_count chains (target $chain_count)"
+  "$scan_chain_count (exactly $chain_count)" "chains the flow stitches"
 
 # Instances by kind
 set macros {}
@@ -102,10 +106,11 @@ foreach blockage [$block getBlockages] {
 set utilization_pct [expr { 100.0 * $std_area / $region_area }]
 if { $mode eq "floorplan" } {
   item utilization [expr { abs($utilization_pct - $target_utilization) <= $utilization_tolerance }] \
-    [format "%.2f%% of %.1f um2 of logic region, scan-inserted netlist (target %.1f%% +- %.1f)" \
-      $utilization_pct $region_area $target_utilization $utilization_tolerance]
+    [format "%.2f%% (%.2f to %.2f)" $utilization_pct [expr { $target_utilization - $utilization_tolerance }] \
+      [expr { $target_utilization + $utilization_tolerance }]] \
+    [format "of %.1f um2 of logic region, scan-inserted netlist" $region_area]
 } else {
-  item placed_density 1 [format "%.2f%% of the logic region after placement and repair (reported only)" $utilization_pct]
+  item placed_density 1 [format "%.2f%%" $utilization_pct] "of the logic region after placement and repair (reported only)"
 }
 
 if { $mode eq "floorplan" } {
@@ -133,7 +138,7 @@ foreach macro [concat $macros $blocks_placed] {
     if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } { incr intruders }
   }
 }
-item keepouts [expr { $intruders == 0 }] "$intruders cells inside a macro, block or macro halo of $halo um"
+item keepouts [expr { $intruders == 0 }] "$intruders (at most 0)" "cells inside a macro, block or macro halo of $halo um"
 
 # Pin edges and layers
 proc pin_edge { bterm } {
@@ -172,12 +177,16 @@ foreach bterm [$block getBTerms] {
   if { [string match "res_*" $name] } { dict incr result_layers $layer }
 }
 item pin_edges [expr { [llength $wrong_edges] == 0 }] \
-  "[llength $wrong_edges] pins off their edge [lrange $wrong_edges 0 4]"
+  "[llength $wrong_edges] (at most 0)" "pins off their edge [lrange $wrong_edges 0 4]"
 item pin_layers [expr { [llength $high_pins] == 0 }] \
-  "[llength $high_pins] pins above $top_layer [lrange $high_pins 0 4]"
+  "[llength $high_pins] (at most 0)" "pins above $top_layer [lrange $high_pins 0 4]"
 if { $level eq "bqu_top" } {
-  item result_pin_layers [expr { [dict exists $result_layers M4] && [dict exists $result_layers M6] }] \
-    "result pins by layer: $result_layers (M4 and M6 both needed)"
+  set missing_layers {}
+  foreach layer {M4 M6} {
+    if { ![dict exists $result_layers $layer] } { lappend missing_layers $layer }
+  }
+  item result_pin_layers [expr { [llength $missing_layers] == 0 }] \
+    "[llength $missing_layers] (at most 0)" "of M4 and M6 without result pins; result pins by layer: $result_layers"
 }
 
 # Macro placement
@@ -210,10 +219,11 @@ if { $level eq "bqu_partition" } {
     }
     if { !$partner } { lappend unpaired [$macro getName] }
   }
-  item macro_count [expr { [llength $macros] == 16 }] "[llength $macros] SRAM macros (16 expected)"
-  item macro_edges [expr { [llength $off_edge] == 0 }] "[llength $off_edge] macros not within a track of the north or south edge"
-  item macro_pairs [expr { [llength $unpaired] == 0 }] \
-    "[llength $unpaired] macros without a mirrored partner facing them across a channel of $max_plain_channel um or less"
+  item macro_count [expr { [llength $macros] == 16 }] "[llength $macros] (exactly 16)" "SRAM macros"
+  item macro_edges [expr { [llength $off_edge] == 0 }] "[llength $off_edge] (at most 0)" \
+    "macros not within a track of the north or south edge"
+  item macro_pairs [expr { [llength $unpaired] == 0 }] "[llength $unpaired] (at most 0)" \
+    "macros without a mirrored partner facing them across a channel of $max_plain_channel um or less"
 } else {
   set orient_faults {}
   foreach part $blocks_placed {
@@ -221,9 +231,9 @@ if { $level eq "bqu_partition" } {
     set want [expr { $name in {u_part1 u_part3} ? "MY" : "R0" }]
     if { [$part getOrient] ne $want } { lappend orient_faults "$name:[$part getOrient]" }
   }
-  item partition_count [expr { [llength $blocks_placed] == 4 }] "[llength $blocks_placed] partitions placed"
-  item partition_orient [expr { [llength $orient_faults] == 0 }] \
-    "orientation faults: $orient_faults (0 and 2 as drawn, 1 and 3 mirrored about y)"
+  item partition_count [expr { [llength $blocks_placed] == 4 }] "[llength $blocks_placed] (exactly 4)" "partitions placed"
+  item partition_orient [expr { [llength $orient_faults] == 0 }] "[llength $orient_faults] (at most 0)" \
+    "orientation faults $orient_faults (0 and 2 as drawn, 1 and 3 mirrored about y)"
   set lows {}
   set highs {}
   foreach part $blocks_placed {
@@ -231,8 +241,9 @@ if { $level eq "bqu_partition" } {
     if { [$box yMin] == $die_y0 } { lappend lows [$box yMax] } else { lappend highs [$box yMin] }
   }
   set channel [expr { [llength $lows] && [llength $highs] ? [um [expr { [tcl::mathfunc::min {*}$highs] - [tcl::mathfunc::max {*}$lows] }]] : -1 }]
+  # A channel of 0 um fails too, since the rows must not abut
   item plain_channel [expr { $channel > 0 && $channel <= $max_plain_channel }] \
-    [format "%.3f um between the partition rows (at most %.1f)" $channel $max_plain_channel]
+    [format "%.3f um (0 to %.1f)" $channel $max_plain_channel] "between the partition rows"
   set north_group 0
   set south_group 0
   set middle [expr { ([tcl::mathfunc::max {*}$lows] + [tcl::mathfunc::min {*}$highs]) / 2 }]
@@ -240,8 +251,9 @@ if { $level eq "bqu_partition" } {
     set box [$macro getBBox]
     if { [$box yMin] >= $middle } { incr north_group } else { incr south_group }
   }
-  item regfile_groups [expr { $north_group == 4 && $south_group == 4 }] \
-    "$north_group two-port macros north and $south_group south of the channel crossing (4 and 4)"
+  set misplaced [expr { abs($north_group - 4) + abs($south_group - 4) }]
+  item regfile_groups [expr { $misplaced == 0 }] "$misplaced (at most 0)" \
+    "two-port macros off their group: $north_group north and $south_group south of the channel crossing (4 and 4)"
 }
 
 # Scan chains, traced from each scan input through SI pins, lockup latches and buffers
@@ -337,12 +349,14 @@ for { set chain 0 } { $chain < 32 } { incr chain } {
 }
 set longest [expr { [llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0 }]
 set shortest [expr { [llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0 }]
-item chain_count [expr { [llength $lengths] == $chain_count }] "[llength $lengths] chains of $chain_count, lengths $lengths"
-item chain_faults [expr { [llength $chain_faults] == 0 }] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
-item chained_flops [expr { $chained == [llength $scan_flops] }] "$chained of [llength $scan_flops] scan flops in a chain"
+item chain_count [expr { [llength $lengths] == $chain_count }] "[llength $lengths] (exactly $chain_count)" "chains, lengths $lengths"
+item chain_faults [expr { [llength $chain_faults] == 0 }] "[llength $chain_faults] (at most 0)" "faults [lrange $chain_faults 0 3]"
+item chained_flops [expr { $chained == [llength $scan_flops] }] "[expr { [llength $scan_flops] - $chained }] (exactly 0)" \
+  "scan flops outside a chain, $chained of [llength $scan_flops] chained"
 if { $level eq "bqu_partition" } {
   set spread [expr { $longest ? 100.0 * ($longest - $shortest) / $longest : 100.0 }]
-  item chain_balance [expr { $spread <= $balance_limit }] [format "chains differ by %.2f%% (at most %.1f%%)" $spread $balance_limit]
+  item chain_balance [expr { $spread <= $balance_limit }] [format "%.2f%% (at most %.1f)" $spread $balance_limit] \
+    "difference between the longest and shortest chain"
   if { $report_file ne "" } {
     set out [open $report_file w]
     puts $out "shortest_chain $shortest"
@@ -355,8 +369,12 @@ if { $level eq "bqu_partition" } {
     regexp {shortest_chain (\d+)} [read $in] -> partition_shortest
     close $in
   }
-  item chain_vs_partition [expr { $partition_shortest > 0 && $longest <= $partition_shortest }] \
-    "longest top chain $longest, shortest partition chain $partition_shortest"
+  if { $partition_shortest > 0 } {
+    item chain_vs_partition [expr { $longest <= $partition_shortest }] "$longest (at most $partition_shortest)" \
+      "flops in the longest top chain, against the shortest partition chain"
+  } else {
+    item chain_vs_partition 0 "" "no shortest partition chain in PARTITION_TARGETS"
+  }
 }
 
 foreach line $lines { puts $line }

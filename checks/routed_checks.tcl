@@ -4,18 +4,19 @@
 #   openroad -exit checks/routed_checks.tcl
 # Each mode needs a session of its own, since the timer keeps one set of constraints; with
 # SDC_ONLY the layout items are left to the run of another mode.
-# Prints one line per item and ends in "routed PASS" or "routed FAIL"; exits 1 on a failure.
+# Prints one line per item, "pass|FAIL ITEM FIGURE (BOUND) text", and ends in "routed PASS" or
+# "routed FAIL"; exits 1 on a failure.
 
 set level $::env(LEVEL)
 set reports $::env(REPORTS)
 set failures 0
 set lines {}
 
-proc item { name ok text } {
+proc item { name ok figure text } {
   global failures lines
   set verdict [expr { $ok ? "pass" : "FAIL" }]
   if { !$ok } { incr failures }
-  lappend lines [format "%-4s %-26s %s" $verdict $name $text]
+  lappend lines [format "%-4s %-26s %s %s" $verdict $name $figure $text]
 }
 
 
@@ -43,7 +44,7 @@ foreach mode [list $::env(SDC_MODE)] {
   # constraints' own budget procedures capture output, so it can't be captured here.
   puts "sdc: reading $sdc"
   if { [catch { read_sdc $sdc } error] } {
-    item sdc_$mode 0 "$sdc does not read: $error"
+    item sdc_$mode 0 "1 (at most 0)" "constraint files that do not read: $sdc: $error"
     continue
   }
   puts "sdc: read $sdc"
@@ -63,7 +64,8 @@ foreach mode [list $::env(SDC_MODE)] {
   if { [llength $synchronizers] > 0 } {
     puts "note unconstrained_$mode: [llength $synchronizers] synchronizer first stages bounded by set_max_delay"
   }
-  item unconstrained_$mode [expr { [llength $names] == 0 }] "[llength $names] unconstrained endpoints [lrange $names 0 4]"
+  item unconstrained_$mode [expr { [llength $names] == 0 }] "[llength $names] (at most 0)" \
+    "unconstrained endpoints [lrange $names 0 4]"
 }
 
 if { [info exists ::env(SDC_ONLY)] && $::env(SDC_ONLY) } {
@@ -95,7 +97,8 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
     }
   }
 }
-item macros [expr { [llength $bad_macros] == 0 }] "[llength $macros] macros, faults: [lrange $bad_macros 0 4]"
+item macros [expr { [llength $bad_macros] == 0 }] "[llength $bad_macros] (at most 0)" \
+  "faults of [llength $macros] macros: [lrange $bad_macros 0 4]"
 
 # Supplies: every cell and macro joined to VDD and VSS
 set unpowered {}
@@ -106,7 +109,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-item supplies [expr { [llength $unpowered] == 0 }] "[llength $unpowered] supply pins unconnected [lrange $unpowered 0 4]"
+item supplies [expr { [llength $unpowered] == 0 }] "[llength $unpowered] (at most 0)" \
+  "supply pins unconnected [lrange $unpowered 0 4]"
 
 # Routing: every signal net with two pins or more has wires
 set unrouted {}
@@ -117,29 +121,32 @@ foreach net [$block getNets] {
   incr nets
   if { [$net getWire] eq "NULL" } { lappend unrouted [$net getName] }
 }
-item routing [expr { [llength $unrouted] == 0 }] "$nets nets, [llength $unrouted] unrouted [lrange $unrouted 0 4]"
+item routing [expr { [llength $unrouted] == 0 }] "[llength $unrouted] (at most 0)" \
+  "unrouted of $nets nets [lrange $unrouted 0 4]"
 
-# Router DRC of the final check, and slack of the final extraction
+# Router DRC of the final check, and slack of the final extraction. A missing report gives a
+# line with no figure, which CI never takes as listed.
 set drc_file $reports/final_drc.rpt
 if { ![file exists $drc_file] } {
-  item drc 0 "$drc_file missing"
+  item drc 0 "" "$drc_file missing"
 } else {
   set file [open $drc_file]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
-  item drc [expr { $violations == 0 }] "$violations router DRC violations"
+  item drc [expr { $violations == 0 }] "$violations (at most 0)" "router DRC violations"
 }
 set summary_file $reports/final_summary.txt
 if { ![file exists $summary_file] } {
-  item slack 0 "$summary_file missing"
+  item slack 0 "" "$summary_file missing"
 } else {
   set file [open $summary_file]
   set text [read $file]
   close $file
   if { ![regexp {setup_wns_ps (\S+)} $text -> setup] || ![regexp {hold_wns_ps (\S+)} $text -> hold] } {
-    item slack 0 "no slack lines in $summary_file"
+    item slack 0 "" "no slack lines in $summary_file"
   } else {
-    item slack [expr { $setup >= 0 && $hold >= 0 }] "setup $setup ps, hold $hold ps"
+    item setup [expr { $setup >= 0 }] "$setup ps (at least 0)" "worst setup slack of the final extraction"
+    item hold [expr { $hold >= 0 }] "$hold ps (at least 0)" "worst hold slack of the final extraction"
   }
 }
 

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs every CI step, keeps each log under build/ci, and ends with a pass/fail count.
-# A step that cannot run counts as failed. A failing step whose name is an own key in
-# signoff/pending is a listed miss: it is printed with its reason and does not fail the run.
+# A step that fails counts as listed only when checks/listed_misses.py finds each of its FAIL
+# lines under STEP.ITEM in signoff/pending with a figure that the new one is no worse than.
+# A row keyed by the step alone covers only a step that prints no FAIL line.
 # Steps that do not wait on each other run side by side: the flows at their pinned THREADS,
 # and beside them the function groups and the checks of a level whose layout is done.
 set -u
@@ -16,18 +17,21 @@ step() {
   local name="$1"
   shift
   local log="build/ci/${name}.log"
+  local judged="build/ci/${name}.judged"
   local start=$SECONDS
   echo "=== ${name}: $*"
   if "$@" >"${log}" 2>&1; then
     echo passed >"build/ci/${name}.verdict"
     echo "--- ${name} passed ($((SECONDS - start)) s)"
-  elif grep -q "^${name}[[:space:]]" signoff/pending; then
+  elif python3 checks/listed_misses.py "${name}" "${log}" >"${judged}" 2>&1; then
     echo listed >"build/ci/${name}.verdict"
-    echo "--- ${name} failed as listed in signoff/pending ($((SECONDS - start)) s): $(grep "^${name}[[:space:]]" signoff/pending | sed 's/^[^ ]* *//')"
-    tail -n 10 "${log}"
+    echo "--- ${name} failed as listed in signoff/pending ($((SECONDS - start)) s):"
+    cat "${judged}"
   else
     echo failed >"build/ci/${name}.verdict"
-    echo "--- ${name} FAILED ($((SECONDS - start)) s), last lines of ${log}:"
+    echo "--- ${name} FAILED ($((SECONDS - start)) s):"
+    cat "${judged}"
+    echo "last lines of ${log}:"
     tail -n 30 "${log}"
   fi
 }
