@@ -28,7 +28,7 @@ set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [expr { 1e12 * $setup_before }] [expr { 1e12 * $hold_before }]]
 
 if { $setup_before < 0 || $hold_before < 0 } {
-  source $::env(FLOW_HOOKS)/routed_repair.tcl
+  with_hold_cells { source $::env(FLOW_HOOKS)/routed_repair.tcl }
   extract_and_read 6_3_eco
 }
 

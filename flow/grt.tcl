@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 if { $reread_constraints } { read_sdc $::env(SDC) }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/reports/${stage}_congestion_final.rpt

@@ -39,5 +39,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform gives the supply layers above M7 no resistance, which stops drop analysis
 foreach { layer resistance } $supply_layer_rc { set_layer_rc -layer $layer -resistance $resistance }
 set_dont_use $::env(DONT_USE)
-# A level may free delay cells for hold repair
-if { [info exists hold_cells] } { unset_dont_use $hold_cells }
+# A level may free delay cells for hold repair, and for it alone: free for every repair, they
+# became repair_design's wire-length buffers on T44's placement (six HB1xp67 in a row on a table
+# macro's read data, -121.5 ps)
+proc with_hold_cells { script } {
+  global hold_cells
+  if { [info exists hold_cells] } { unset_dont_use $hold_cells }
+  uplevel 1 $script
+  if { [info exists hold_cells] } { set_dont_use $hold_cells }
+}
