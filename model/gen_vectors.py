@@ -614,7 +614,7 @@ RUNS = {
     "resets_together": resets_together,
     "errors": errors,
     "ring": ring,
-    "mbist_pass": lambda rng: mbist(rng, 4),
+    "mbist_pass": lambda rng: mbist(rng, 6),
     "mbist_fault": lambda rng: mbist(rng, 3),
     "tap": tap,
 }
