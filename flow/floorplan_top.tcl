@@ -218,49 +218,6 @@ proc lay_out { spine } {
 
   tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $regfile_halo -halo_width_y $regfile_halo
-
-  # The corridors beside the table macros carry wires only. Rows there took the repeaters of
-  # the result bus from the merge down to the channel, whose hops over the north-east macros
-  # on M6 left 33 router faults once M6 ran on 5.4 um (run T41).
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set corridors {}
-  foreach inst $regfiles {
-    set box [$inst getBBox]
-    if { [$box xMin] - $partition_width * $dbu < $east_x * $dbu - [$box xMax] } {
-      set x0 [expr { round($partition_width * $dbu) }]
-      set x1 [$box xMin]
-    } else {
-      set x0 [$box xMax]
-      set x1 [expr { round($east_x * $dbu) }]
-    }
-    set margin [expr { round($regfile_halo * $dbu) }]
-    lappend corridors [list $x0 [expr { [$box yMin] - $margin }] $x1 [expr { [$box yMax] + $margin }]]
-  }
-  set removed {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach corridor $corridors {
-      lassign $corridor x0 y0 x1 y1
-      if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
-        lappend removed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbRow_destroy $row
-        break
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} } { continue }
-    lassign [$inst getLocation] x y
-    foreach row $removed {
-      lassign $row x0 y0 x1 y1
-      if { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 } {
-        odb::dbInst_destroy $inst
-        break
-      }
-    }
-  }
-  puts "floorplan: [llength $removed] row segments removed from the corridors beside the table macros"
 }
 
 proc remove_taps {} {
