@@ -106,6 +106,9 @@ set place_density 0.70
 # in the flow and -3.1 ps at sign-off, run T15). With 5 ps the narrower spine of run T25a ended
 # 76 ps short; 25 ps left 12 ps (T26).
 set setup_margin 25
+# The routed repair's price of the period, in percent of area for 1% of the period. At its own
+# price it stopped 21.9 ps short on T45b with 41.7% of the rows free.
+set routed_area_per_period 20
 
 # Clock tree: estimated on M5 and routed from M4 up, SLVT buffers for a short insertion
 set clock_layer M5
