@@ -72,6 +72,12 @@ reason = "DLLx1 lockup latches where a chain passes from clk_ring registers to c
 
 # Crossings
 [[crossing]]
+scheme = "static"
+from = ["u_ring.*"]
+to = ["scan_out*"]
+reason = "first of the crossing entries, since the first that matches takes a crossing (the transfer word's took one in T45b): a top chain may end on a clk_ring register (chain 26 in run T14, chain 24 in runs T15 and T45b, there on u_ring.transfer); scan_out carries scan data only in shift mode, where scan_clk clocks both domains, and the tester reads no scan output in the functional modes"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request*"]
 reason = "configuration request from clk_ring, a level held until the acknowledge returns"
@@ -105,12 +111,6 @@ reason = "MBIST done from the core, a level held until the next run"
 scheme = "qualified"
 from = ["u_mbist.pass*"]
 reason = "MBIST pass bits, steady from before done rises until the next run; the TAP copies them when the synchronized done rises"
-
-[[crossing]]
-scheme = "static"
-from = ["u_ring.*"]
-to = ["scan_out*"]
-reason = "a top chain may end on a clk_ring register (chain 26 in run T14, chain 24 in run T15); scan_out carries scan data only in shift mode, where scan_clk clocks both domains, and the tester reads no scan output in the functional modes"
 
 [[crossing]]
 scheme = "reset"
