@@ -108,12 +108,16 @@ foreach region [[ord::get_db_block] getRegions] {
   if { ![string match *_mouth [$region getName]] } { continue }
   foreach box [$region getBoundaries] {
     set die [[ord::get_db_block] getDieArea]
-    set edge [expr { [$box xMin] == [$die xMin] ? [$box xMax] : [$box xMin] }]
-    set clearance [expr { round($mouth_strap_clearance * $dbu) }]
-    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m5 \
-      [expr { $edge - $clearance }] [$box yMin] [expr { $edge + $clearance }] [$box yMax]]
-    puts [format "pdn: no M5 straps within %.2f um of the %s edge at x %.3f um" $mouth_strap_clearance \
-      [$region getName] [expr { $edge / double($dbu) }]]
+    set west [expr { [$box xMin] == [$die xMin] }]
+    set edge [expr { $west ? [$box xMax] : [$box xMin] }]
+    lassign $mouth_strap_clearance inside outside
+    set inside [expr { round($inside * $dbu) }]
+    set outside [expr { round($outside * $dbu) }]
+    set x0 [expr { $west ? $edge - $inside : $edge - $outside }]
+    set x1 [expr { $west ? $edge + $outside : $edge + $inside }]
+    lappend strap_obstructions [odb::dbObstruction_create [ord::get_db_block] $m5 $x0 [$box yMin] $x1 [$box yMax]]
+    puts [format "pdn: no M5 straps from x %.3f to %.3f um about the %s edge" [expr { $x0 / double($dbu) }] \
+      [expr { $x1 / double($dbu) }] [$region getName]]
   }
 }
 

@@ -92,10 +92,11 @@ proc core_m5_offset { die_width } {
   expr { ($die_width - ($count - 1) * $core_m5_pitch - $pair) / 2 }
 }
 
-# Half-width of the strip at each mouth's inner edge that takes no M5 straps (um). At 1.8 the
-# pair 2.3 um inside the west mouth's edge stayed, and the router left 40 faults beside it on
-# M2 to M5 (run T41); 3.0 clears the pairs on both sides of the edge.
-set mouth_strap_clearance 3.0
+# Strip at each mouth's inner edge that takes no M5 straps: its width inside the mouth and
+# outside it (um). At 1.8 inside, the pair 2.3 um inside the west mouth's edge stayed, and the
+# router left 40 faults beside it on M2 to M5 (run T41). At 3.0 on both sides the channel's next
+# pair went too, and a clock buffer 1.1 um outside the edge dropped 2.01% on VDD (T45b).
+set mouth_strap_clearance {3.0 1.8}
 
 # Supply layers above the platform's resistance table
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
