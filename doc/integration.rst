@@ -5,9 +5,9 @@ Crestview-BQU is delivered as one hardened block, ``bqu_top``, with its four par
 inside it. It has one supply (VDD and VSS), four clocks and three resets, and it sits between the memory
 fabric and the query producer on its west side and the result consumer on its east side. Its ports and
 registers are specified in the interface specification (*Crestview-BQU interface*), and these notes add
-what the chip needs to provide and to expect. The outline and supply figures come from the partition's
-run P9 and the top's run T40, which is built on P9, and so do the clock figures. The top is not signed
-off: its static drop is the one open item. Figures that rest on the SRAM macros are estimates, because the
+what the chip needs to provide and to expect. The outline is that of the partition's run P9 and the top's run T40, and
+is unchanged in runs P11 and T47. The clock figures come from T40 with P9, and the drop from T47 with
+P11. The design is not signed off (see the README). Figures that rest on the SRAM macros are estimates, because the
 macros are abstract views with a typical timing view only (see Estimates below).
 
 Hand-off views
@@ -62,7 +62,7 @@ Each pad is taken as 20 um square. M9 carries interleaved 2 um VDD and VSS strap
 that every pad covers three straps of its net, and M8 interleaved 2 um straps on a 6 um pitch. The static
 IR budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
 
-.. list-table:: Static IR drop of T41, sign-off analysis
+.. list-table:: Static IR drop of T47, each partition charged 99.13 mW
    :header-rows: 1
 
    * - Rail
@@ -70,20 +70,21 @@ IR budget of 3% starts at the bumps, so drop in the bumps and the package is the
      - Where
      - Budget of the top
    * - VDD
-     - 1.71%
-     - ``u_merge.pin_data[206]`` (spine logic)
+     - 1.51%
+     - ``clkbuf_leaf_100`` (corridor beside the south-east table macros)
      - 1.8%
    * - VSS
-     - 1.63%
-     - ``u_merge.pin_data[194]`` (spine logic)
+     - 1.56%
+     - ``u_merge.pin_data[57]`` (north-west edge of the spine)
      - 1.8%
 
-These are the whole sign-off run of the gated top T41, which is not yet closed in timing and routing;
-release 1.0's top (T40) read 3.76% and 2.69% at the table macros against the earlier share of 1.6%.
-The figures are estimates: they rest on the table macros' Liberty power (4.1 mW each in the query
-window, with the write clock gated, against the 2.0 mW of the requirements' estimate), on P9's power of
-98.47 mW a partition, and on the typical-only, abstract SRAM views. The partition's own drop is 0.464%
-on VDD and 0.474% on VSS (run P9) against its 0.6%.
+These come from ``runs/ir/lever_signoff.tcl`` on the layout of T47's whole sign-off run, with that
+run's instance powers and P11's 99.13 mW for each partition. The sign-off run itself charged the
+partitions nothing, and read 1.18% and 1.10%, which the script gives too with the partitions
+uncharged. The figures are estimates: they rest on the table macros' Liberty power (4.1 mW each in
+the query window, with the write clock gated, against the 2.0 mW of the requirements' estimate) and
+on the typical-only, abstract SRAM views. The partition's own drop is 0.509% on VDD and 0.526% on
+VSS (run P11) against its 0.6%.
 
 Clocks
 ------

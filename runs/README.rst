@@ -573,6 +573,106 @@ router's fault count.
      - not converging
      - 9,599.8 at global route
      - ``t41_t42_gated_clocks.rst``
+   * - P10
+     - ``bqu_partition``
+     - GDS: RTL of ``4327b9b``
+     - +18.8
+     - 0
+     - +5.3; -1.2 at sign-off
+     - not recorded
+     - 0
+     - 9,200.6
+     - ``t43_t47_mbist_mends.rst``
+   * - P11
+     - ``bqu_partition``
+     - GDS: P10 with a slower driver at ``wr_slot[3]``; SIGNOFF PASS
+     - +25.3 at sign-off
+     - 0
+     - +0.02 at sign-off
+     - not recorded
+     - 0
+     - 9,200.6
+     - ``t43_t47_mbist_mends.rst``
+   * - T43
+     - ``bqu_top``
+     - global route, stopped: no rows and no M5 straps in the corridors beside the table macros
+     - -2,239.1
+     - -13,241,238
+     - -802.3
+     - 4,004% at the channel's east entrance
+     - n/a
+     - 12,416.2
+     - ``t43_t47_mbist_mends.rst``
+   * - T43a
+     - ``bqu_top``
+     - global route: rows and straps kept, mouth clearance 3 um
+     - -119.3
+     - -10,243.5
+     - +5.6
+     - not recorded
+     - n/a
+     - 9,650.3
+     - ``t43_t47_mbist_mends.rst``
+   * - T43b
+     - ``bqu_top``
+     - global route: no rows in the corridors, straps kept
+     - -42.6
+     - -1,230.5
+     - +5.0
+     - none
+     - n/a
+     - 9,591.0
+     - ``t43_t47_mbist_mends.rst``
+   * - T44
+     - ``bqu_top``
+     - GDS: T43b with P11
+     - -317.1
+     - -256,471.3
+     - +0.3
+     - not recorded
+     - 46,848
+     - 9,668.3
+     - ``t43_t47_mbist_mends.rst``
+   * - T45
+     - ``bqu_top``
+     - global route, stopped: T44 with delay cells for hold repair alone
+     - -1,824
+     - not recorded
+     - not recorded
+     - rows over full
+     - n/a
+     - n/a
+     - ``t43_t47_mbist_mends.rst``
+   * - T45b
+     - ``bqu_top``
+     - GDS: T45 with the corridors' rows kept
+     - -22.8; -18.0 at sign-off
+     - -955.9
+     - +6.2
+     - none
+     - 0
+     - 9,588.8
+     - ``t43_t47_mbist_mends.rst``
+   * - T46
+     - ``bqu_top``
+     - routing, stopped: T45b with the routed repair's price at 20%
+     - -14.2 at placement
+     - not recorded
+     - not recorded
+     - not reached
+     - n/a
+     - n/a
+     - ``t43_t47_mbist_mends.rst``
+   * - T47
+     - ``bqu_top``
+     - GDS: T46 with the mouths' clearance 3.0 um inside, 1.8 um outside
+     - +12.1; +22.9 at sign-off
+     - 0
+     - +4.8; +5.3 at sign-off
+     - none
+     - 0
+     - 9,605.3
+     - ``t43_t47_mbist_mends.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top

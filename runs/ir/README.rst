@@ -168,4 +168,6 @@ On the database of T40's sign-off run, with that run's power report and each par
 table macros high and the partitions low. ``grid_levers.tcl`` is the grid of ``flow/pdn_top.tcl``
 with its levers taken from the environment, and ``lever_grid.tcl`` lays it on a placed top and
 writes the DEF that ``lever_signoff.tcl`` then reads. ``units.py`` tables a sign-off run's power by
-unit and its worst drop by class of load. The figures are in the run record of T41 and T42.
+unit and its worst drop by class of load. The figures are in the run record of T41 and T42. These scripts run at commit
+``dfd5a75``, the grid of T41: ``grid_levers.tcl`` takes one mouth clearance for both sides of the
+edge, where the grid now takes one inside the mouth and one outside it.
