@@ -255,8 +255,9 @@ remove the bound.
      - every mode
    * - MBIST done and pass bits
      - ``clk_core`` (``scan_clk``) to ``tck``
-     - done through ``u_tap.u_done_sync``, pass bits copied when the synchronized done rises after an
-       MBIST_RUN load
+     - done through ``u_tap.u_done_sync`` and the restart acknowledge through ``u_tap.u_ack_sync``; pass
+       bits copied when the synchronized done rises after an MBIST_RUN load, with the synchronized
+       acknowledge equal to the latest restart toggle
      - every mode
    * - ``rst_core_n``, ``rst_ring_n``
      - pin to ``clk_core``, ``clk_ring``

@@ -286,7 +286,7 @@ Loading MBIST_RUN clears the status held in the TAP and requests a run. The requ
 down r1 w0; r0``) at 1.5 GHz. The partitions' 256-word macros take about 2,600 cycles. While the request is
 high the engines own the macros and the functional logic is held in reset, so the stream ports are closed.
 When every engine has finished, ``done`` rises with the pass bits. The TAP copies them into its own
-registers when the synchronized ``done`` rises, and holds them until the next MBIST_RUN or ``trst_n``. A Test-Logic-Reset reached with TMS keeps it.
+registers when the synchronized ``done`` of the run that the latest MBIST_RUN requested rises, and holds them until the next MBIST_RUN or ``trst_n``. A Test-Logic-Reset reached with TMS keeps it.
 Loading any other instruction drops the request. The functional logic then leaves reset as it does after
 a core reset, and the next result carries ``res_tuser``.
 

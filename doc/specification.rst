@@ -672,10 +672,15 @@ period, so their data is stable before the qualifier arrives through its synchro
        run for one core cycle, while the request keeps the functional logic in reset.
    * - MBIST done and pass bits
      - ``clk_core`` to ``tck``
-     - ``done`` passes a ``bqu_sync``. The pass bits are steady from before ``done`` rises until the next
-       run, and the TAP copies them when the synchronized ``done`` rises after an MBIST_RUN loaded since
-       the last ``trst_n``. The synchronizer has no reset, and ``done`` stays high after a run, so an
-       unqualified copy would take a power-up state or an earlier run's ``done`` as a finished run.
+     - ``done`` and a restart acknowledge each pass a ``bqu_sync``. From the cycle after a change of the
+       restart toggle, the sequencer holds ``done`` low for 15 cycles, longer than the engines take to
+       clear a finished run's ``done``, and only then sets the acknowledge to the toggle. The pass bits
+       are steady from before ``done`` rises until the next restart reaches the core. The TAP copies
+       them when the synchronized ``done`` rises after an MBIST_RUN loaded since the last ``trst_n``,
+       while the synchronized acknowledge equals its latest restart toggle, so it takes only a ``done``
+       of the run that the latest MBIST_RUN requested. The synchronizers have no reset, and ``done``
+       stays high after a run, so an unqualified copy would take a power-up state, an earlier run's
+       ``done``, or one crossing when MBIST_RUN is loaded again, as the end of the requested run.
    * - ``test_mode``
      - ``tck`` to all
      - Static in each mode and taken as a constant by the timing of every mode. It changes only with the

@@ -2,7 +2,9 @@
 // partitions' engines and the engine of the eight table macros at once, and holds the
 // functional logic in reset. A toggle of the restart request while the request stays high
 // drops the engines' run for one cycle, so that they start again. Done rises when all five
-// engines are done, together with the 72 pass bits that the TAP copies.
+// engines are done, together with the 72 pass bits that the TAP copies. restart_ack returns the
+// restart toggle whose run the next rise of done ends, so that the TAP takes no done of a run
+// that a later load has restarted.
 module bqu_mbist_seq (
   input  logic             clk,
   input  logic             core_reset,
@@ -27,12 +29,19 @@ module bqu_mbist_seq (
 
   // Status for the TAP
   output logic             done,
-  output logic [71:0]      pass
+  output logic [71:0]      pass,
+  output logic             restart_ack
 );
+
+  // Cycles from a restart until done may rise again. They cover the engines' pipelines, which
+  // clear a finished run's done at most six cycles after the toggle changes here.
+  localparam int SETTLE_CYCLES = 15;
 
   logic             run_core;
   logic             restart_core;
   logic             restart_q;
+  logic             restart_seen;
+  logic [3:0]       settle;
   logic             engine_run;
   logic             run_q;
   logic [3:0]       part_done_q;
@@ -56,6 +65,8 @@ module bqu_mbist_seq (
     restart_q <= restart_core;
   end
 
+  assign restart_seen = restart_core != restart_q;
+
   // The functional logic stays in reset until the table engine has let go of the macros,
   // so that the clear phase that follows is not masked by the wrappers' BIST mux. A restart
   // keeps it there, because the request stays high.
@@ -63,7 +74,7 @@ module bqu_mbist_seq (
 
   // The partitions hold their functional logic while bist_run is high or their engine is
   // active, which covers a drop of exactly one cycle.
-  assign engine_run = run_core && restart_core == restart_q;
+  assign engine_run = run_core && !restart_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -94,18 +105,31 @@ module bqu_mbist_seq (
     .pass       (engine_pass)
   );
 
-  // Status: pass[16p + m] for partition p, pass[64 + m] for table macro m
+  // Status: pass[16p + m] for partition p, pass[64 + m] for table macro m. done stays low from
+  // the cycle after a restart toggle until SETTLE_CYCLES later, so that a done of the run before
+  // the toggle, still in the engines' pipelines, is never passed on. restart_ack then takes the
+  // toggle, with done low all that time: in the TAP, where the two cross apart, a done that
+  // arrives together with the new acknowledge belongs to the restarted run.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       part_done_q <= '0;
       part_pass_q <= '0;
       done        <= 1'b0;
       pass        <= '0;
+      settle      <= 4'(SETTLE_CYCLES);
+      restart_ack <= 1'b0;
     end else begin
       part_done_q <= part_bist_done;
       part_pass_q <= part_bist_pass;
-      done        <= engine_done && part_done_q == 4'hF;
+      done        <= engine_done && part_done_q == 4'hF && settle == '0 && !restart_seen;
       pass        <= {engine_pass, part_pass_q[3], part_pass_q[2], part_pass_q[1], part_pass_q[0]};
+      if (restart_seen) begin
+        settle <= 4'(SETTLE_CYCLES);
+      end else if (settle != '0) begin
+        settle <= settle - 4'd1;
+      end else begin
+        restart_ack <= restart_q;
+      end
     end
   end
 

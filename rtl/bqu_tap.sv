@@ -1,7 +1,9 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register. It selects test mode and
-// MBIST, and holds the MBIST status in tck registers, copied when the synchronized done rises
-// after an MBIST_RUN loaded since the last trst_n. Each load of MBIST_RUN toggles mbist_restart,
-// so that a load while it is current starts the engines again without dropping the request.
+// MBIST, and holds the MBIST status in tck registers. Each load of MBIST_RUN toggles
+// mbist_restart, so that a load while it is current starts the engines again without dropping
+// the request. The status is copied when the synchronized done rises after an MBIST_RUN loaded
+// since the last trst_n, with the synchronized mbist_ack equal to mbist_restart: only a done of
+// the run that the latest load requested.
 // tdo is a rising-edge register that presents the bit a standard TAP would drive on the
 // following falling edge.
 module bqu_tap (
@@ -15,7 +17,8 @@ module bqu_tap (
   output logic        mbist_run,
   output logic        mbist_restart,
   input  logic        mbist_done,
-  input  logic [71:0] mbist_pass
+  input  logic [71:0] mbist_pass,
+  input  logic        mbist_ack
 );
 
   typedef enum logic [3:0] {
@@ -54,6 +57,7 @@ module bqu_tap (
 
   logic        done_tck;
   logic        done_tck_q;
+  logic        ack_tck;
   logic        run_loaded;
   logic        run_load;
   logic        status_done;
@@ -147,9 +151,18 @@ module bqu_tap (
     .data_out(done_tck)
   );
 
+  bqu_sync u_ack_sync (
+    .clk     (tck),
+    .data_in (mbist_ack),
+    .data_out(ack_tck)
+  );
+
   always_ff @(posedge tck or negedge trst_n) begin
-    // The synchronizer keeps its state through trst_n, and the core's done stays high after a
-    // run, so only a rise after an MBIST_RUN loaded since the TAP reset is copied.
+    // The synchronizers keep their state through trst_n, and the core's done stays high after a
+    // run, so only a rise after an MBIST_RUN loaded since the TAP reset is copied. A rise that
+    // was crossing when MBIST_RUN was loaded again ends the run before it: it comes out while
+    // the acknowledge still differs from the new toggle. The core changes the acknowledge only
+    // with done held low, so a rise seen with the new acknowledge ends the restarted run.
     if (!trst_n) begin
       done_tck_q    <= 1'b1;
       run_loaded    <= 1'b0;
@@ -163,7 +176,7 @@ module bqu_tap (
         mbist_restart <= !mbist_restart;
         status_done   <= 1'b0;
         status_pass   <= '0;
-      end else if (run_loaded && done_tck && !done_tck_q) begin
+      end else if (run_loaded && ack_tck == mbist_restart && done_tck && !done_tck_q) begin
         status_done <= 1'b1;
         status_pass <= mbist_pass;
       end

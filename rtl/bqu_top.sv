@@ -118,6 +118,7 @@ module bqu_top (
   logic        mbist_restart;
   logic        mbist_done;
   logic [71:0] mbist_pass;
+  logic        mbist_ack;
 
   bqu_tap u_tap (
     .tck       (tck),
@@ -129,7 +130,8 @@ module bqu_top (
     .mbist_run    (mbist_request),
     .mbist_restart(mbist_restart),
     .mbist_done   (mbist_done),
-    .mbist_pass   (mbist_pass)
+    .mbist_pass   (mbist_pass),
+    .mbist_ack    (mbist_ack)
   );
 
   logic [3:0]       part_bist_run;
@@ -162,7 +164,8 @@ module bqu_top (
     .table_bist_clear (table_bist_clear),
     .table_bist_error (table_bist_error),
     .done             (mbist_done),
-    .pass             (mbist_pass)
+    .pass             (mbist_pass),
+    .restart_ack      (mbist_ack)
   );
 
   // West port stages at the pins, and slices in the spine

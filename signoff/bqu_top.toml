@@ -108,9 +108,14 @@ from = ["u_mbist.done*"]
 reason = "MBIST done from the core, a level held until the next run"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.restart_ack*"]
+reason = "MBIST restart acknowledge from the core, a level that takes the restart toggle once done has been held low since the toggle, and holds it until the next toggle"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_mbist.pass*"]
-reason = "MBIST pass bits, steady from before done rises until the next run; the TAP copies them when the synchronized done rises"
+reason = "MBIST pass bits, steady from before done rises until the next restart reaches the core; the TAP copies them when the synchronized done rises while the synchronized acknowledge equals its latest restart toggle"
 
 [[crossing]]
 scheme = "reset"

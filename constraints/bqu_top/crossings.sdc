@@ -19,8 +19,8 @@ set_max_delay 666.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 
 # MBIST status, core to tck
-# done passes u_tap.u_done_sync and the pass bits are steady from before done rises, so one
-# core period bounds both.
+# done and the restart acknowledge pass u_tap.u_done_sync and u_tap.u_ack_sync, and the pass
+# bits are steady from before done rises, so one core period bounds all of them.
 set_max_delay 666.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]

@@ -6,7 +6,8 @@ set_max_delay 666.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks scan_clk]
 
 # MBIST status, scan_clk to tck
-# done passes u_tap.u_done_sync and qualifies the pass bits, bounded as in functional mode.
+# done and the restart acknowledge pass u_tap.u_done_sync and u_tap.u_ack_sync and qualify the
+# pass bits, bounded as in functional mode.
 set_max_delay 666.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks tck]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks tck]
