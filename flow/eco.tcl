@@ -38,11 +38,17 @@ if { $setup_before < 0 || $hold_before < 0 } {
 # flow's. Only the new buffers move; their nets are routed again.
 # Endpoints whose setup slack could not carry a buffer keep their hold slack, and are counted.
 proc hold_misses { threshold setup_room } {
+  global hold_patch_setup_exempt
   set pins {}
   set tight 0
   foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 5000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if { [get_property $pin slack_max] < $setup_room } {
+    set exempt 0
+    if { ![info exists hold_patch_setup_exempt] } { set hold_patch_setup_exempt {} }
+    foreach pattern $hold_patch_setup_exempt {
+      if { [string match $pattern [get_full_name $pin]] } { set exempt 1 }
+    }
+    if { !$exempt && [get_property $pin slack_max] < $setup_room } {
       incr tight
       continue
     }

@@ -6,6 +6,40 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach { layer adjustment } $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Fewer tracks over one side's table macros and their corridors, as one band per column of
+# stacked macros
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_middle [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+if { ![info exists corridor_route_adjustments] } { set corridor_route_adjustments {} }
+foreach { side layer adjustment } $corridor_route_adjustments {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $regfile_master } { continue }
+    set box [$inst getBBox]
+    set east [expr { [$box xMin] > $die_middle }]
+    if { $east != ($side eq "east") } { continue }
+    set corridor [expr { round($regfile_corridor * $dbu) }]
+    set x0 [expr { $east ? [$box xMin] : [$box xMin] - $corridor }]
+    set x1 [expr { $east ? [$box xMax] + $corridor : [$box xMax] }]
+    lappend boxes [list $x0 [$box yMin] $x1 [$box yMax]]
+  }
+  set bands {}
+  foreach box [lsort -integer -index 1 $boxes] {
+    lassign [lindex $bands end] x0 y0 x1 y1
+    if { [llength $bands] > 0 && [lindex $box 0] == $x0 && [lindex $box 1] == $y1 } {
+      lset bands end 3 [lindex $box 3]
+    } else {
+      lappend bands $box
+    }
+  }
+  foreach band [lreverse $bands] {
+    set band [lmap value $band { expr { $value / double($dbu) } }]
+    puts "grt: $layer adjusted by $adjustment over the $side table macros and corridor $band"
+    set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set stage $::env(STAGE)

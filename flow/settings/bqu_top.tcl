@@ -150,12 +150,24 @@ set hold_patch_cell BUFx2_ASAP7_75t_R
 # Setup slack that an endpoint must have to take the buffer: a patched port input of P6 took
 # 79 ps with the slew of its weak driver and missed setup by 38 ps
 set hold_patch_setup_room 100
+# Endpoints that take the buffer whatever their setup slack here. The flow SDC times the reset
+# pins' one-period maximum delay from scan_clk's mean arrival, the input delay of test mode,
+# where sign-off's functional mode counts it from the pin and left 459 ps on run T47. On run T49's
+# tree the ring reset's first stage missed hold by 6.4 ps in shift mode with 10.6 ps of setup left
+# here.
+set hold_patch_setup_exempt {u_clock_reset.u_*_reset_sync.stage1_q*/D}
 # Delay cells for hold repair: with buffers alone, about 400 hold buffers on the stream inputs
 # crowded the west mouth, where the router left 5 of its faults (run T14)
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_adjustments {}
+# Side, layer and adjustment of the table macros' bands. The partitions' pins behind the east
+# macros are reached over them on M6 alone, where the result slice's wires also cross. Global
+# routing overflowed there on runs T47 and T48, and T48's router left its 55 shorts on M6 within
+# 6 um of the corridor. A band at 0.3 on T48's tree took global routing's worst slack from
+# -104.4 to -1.4 ps with no edge short of tracks.
+set corridor_route_adjustments {east M6 0.3}
 
 # Fill
 # Fillers of each threshold voltage, so that every gap matches the implant beside it
