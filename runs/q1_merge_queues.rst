@@ -166,7 +166,7 @@ dense_k32), its storage write (top 97, latency), and the result queue's entry of
 enable (partition 10 and 104, top 8), its bypass (partition 101) and its write pointer (top 100).
 
 The twelve bench runs passed in Verilator (``make bench-verilator``) and in the four-state
-simulator (``make bench-poppy``) on ``7568142``, with the same figures in both. In a scratch copy of the new
+simulator (its target in ``tools/bench.mk``) on ``7568142``, with the same figures in both. In a scratch copy of the new
 merge that left the previous ready out of its sum, a merge queue overran in the workload, dense_k32 and tap
 runs. The design's own overrun assertion fired there::
 

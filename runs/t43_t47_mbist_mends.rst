@@ -52,7 +52,7 @@ alone under their own names (``mbist_trst``, ``mbist_reload``, ``scan_shift``).
        shift
      - passes
 
-All twelve runs pass in 32.3 s together, and ``tap`` and ``mbist_pass`` also pass in Poppy. The
+All twelve runs pass in 32.3 s together, and ``tap`` and ``mbist_pass`` also pass in the four-state simulator. The
 failing assertion on the old RTL was ``a_hold`` of the result port; ``a_drained`` of the query port,
 named in the report of the fault, did not fire in these runs. The synchronizer's start state is set
 through the ports (a finished run and ``tck`` pulses under ``trst_n``), because the bench may not
