@@ -63,9 +63,10 @@ level_mode_sdcs = $(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).
 flow_sdc = $(firstword $(wildcard constraints/$(1)/flow.sdc) $(BUILD)/$(1)/scratch.sdc)
 # The flow SDC sources its neighbours, so all of them count as inputs. The top's views SDC
 # feeds its hand-off views alone and is left out, so that the top's layout stays current
-# without it. The partition's has counted since its first layout and stays in.
-sdc_inputs = $(call flow_sdc,$(1)) $(filter-out $(call flow_sdc,$(1)) constraints/bqu_top/views.sdc, \
-  $(wildcard constraints/$(1)/*.sdc))
+# without it. The partition's has counted since its first layout and stays in. A level's
+# routed.sdc feeds the ECO stage alone.
+sdc_inputs = $(call flow_sdc,$(1)) $(filter-out $(call flow_sdc,$(1)) constraints/bqu_top/views.sdc \
+  constraints/$(1)/routed.sdc,$(wildcard constraints/$(1)/*.sdc))
 
 LEVELS := bqu_partition bqu_top
 STAGES := synth floorplan pdn place
@@ -248,7 +249,8 @@ endef
 define routed_stage_rules
 $(BUILD)/$(1)/stamps/$(2): private STAMP_WORDS = $$(DONT_USE)
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(3) flow/$(2).tcl flow/load.tcl flow/report.tcl $(wildcard tools/hooks/*.tcl) \
-    flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $$($(1)_VIEWS) FORCE
+    flow/settings/$(1).tcl $$(call sdc_inputs,$(1)) $(if $(filter eco,$(2)),$(wildcard constraints/$(1)/routed.sdc)) \
+    $$($(1)_VIEWS) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/stamps/$(2)

@@ -4,7 +4,15 @@ source $::env(FLOW_DIR)/load.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# The flow SDC, and the level's test-mode hold for the routed repair if it has one
+set routed_sdc [file join [file dirname $::env(SDC)] routed.sdc]
+proc read_constraints { } {
+  global routed_sdc
+  read_sdc $::env(SDC)
+  if { [file exists $routed_sdc] } { read_sdc $routed_sdc }
+}
+read_constraints
 set stage $::env(STAGE)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -22,7 +30,7 @@ proc extract_and_read { name } {
 
 extract_and_read 6_2_route
 # The port budgets' reference register again, on the routed parasitics
-if { $reread_constraints } { read_sdc $::env(SDC) }
+if { $reread_constraints } { read_constraints }
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" [expr { 1e12 * $setup_before }] [expr { 1e12 * $hold_before }]]
