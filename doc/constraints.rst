@@ -6,7 +6,7 @@ which places the partition four times. Each level has one SDC file for each timi
 ``constraints/LEVEL/``, and the mode files source shared parts, one for each clock and interface.
 All SDC figures are in ps and fF, as the ASAP7 libraries give them. The sign-off configurations
 (``signoff/bqu_top.toml`` and ``signoff/bqu_partition.toml``) list the mode files, and the layout
-reads one more file at each level, ``flow.sdc``.
+reads one more file at each level, ``flow.sdc``, and at the top ``routed.sdc`` in its ECO stage.
 
 Clocks
 ------
@@ -101,6 +101,14 @@ would have to reach the stream outputs within 301 ps (one core period less the 3
 sign-off mode times them, so ``flow.sdc`` bounds every path through ``u_test_mode_buf/Y`` to one
 ``tck`` period instead. The partition's ``flow.sdc`` keeps ``clk_core`` alone, because all its chains
 are in one domain.
+
+The top's ECO stage reads ``routed.sdc`` after ``flow.sdc``. It gives ``scan_en`` a minimum input delay
+at ``scan_clk``'s mean arrival, so that the routed repair takes on the capture-mode hold from
+``scan_en`` into the ring's registers, which take ``scan_clk`` through the ring clock mux about 86 ps
+after the mean arrival at the fast corner. The earlier stages leave it out. Note that ``flow.sdc``
+counts the reset pins' one-period maximum delay from ``scan_clk``'s mean arrival, the pins' input
+delay in test mode, while sign-off's functional mode counts it from the pin. The flow's own setup
+slack on those pins therefore reads several hundred ps lower than sign-off's.
 
 The partition's timing views for the top are written from ``views.sdc``. It has the clock, its
 propagation once the tree is built and the ``scan_en`` case analysis, and leaves out port drivers, loads

@@ -6,7 +6,7 @@ inside it. It has one supply (VDD and VSS), four clocks and three resets, and it
 fabric and the query producer on its west side and the result consumer on its east side. Its ports and
 registers are specified in the interface specification (*Crestview-BQU interface*), and these notes add
 what the chip needs to provide and to expect. The outline is that of the partition's run P9 and the top's run T40, and
-is unchanged in runs P11 and T47. The clock figures come from T40 with P9, and the drop from T47 with
+is unchanged in runs P11 and T49b. The clock figures come from T40 with P9, and the drop from T49b with
 P11. The design is not signed off (see the README). Figures that rest on the SRAM macros are estimates, because the
 macros are abstract views with a typical timing view only (see Estimates below).
 
@@ -62,7 +62,7 @@ Each pad is taken as 20 um square. M9 carries interleaved 2 um VDD and VSS strap
 that every pad covers three straps of its net, and M8 interleaved 2 um straps on a 6 um pitch. The static
 IR budget of 3% starts at the bumps, so drop in the bumps and the package is the chip's.
 
-.. list-table:: Static IR drop of T47, each partition charged 99.13 mW
+.. list-table:: Static IR drop of T49b, each partition charged 99.13 mW
    :header-rows: 1
 
    * - Rail
@@ -70,18 +70,16 @@ IR budget of 3% starts at the bumps, so drop in the bumps and the package is the
      - Where
      - Budget of the top
    * - VDD
-     - 1.51%
-     - ``clkbuf_leaf_100`` (corridor beside the south-east table macros)
+     - 1.461%
+     - supply pin of the north-west table macro ``u_binning.g_table[0]``
      - 1.8%
    * - VSS
-     - 1.56%
-     - ``u_merge.pin_data[57]`` (north-west edge of the spine)
+     - 1.531%
+     - ``clkbuf_leaf_213`` (north-west edge of the spine)
      - 1.8%
 
-These come from ``runs/ir/lever_signoff.tcl`` on the layout of T47's whole sign-off run, with that
-run's instance powers and P11's 99.13 mW for each partition. The sign-off run itself charged the
-partitions nothing, and read 1.18% and 1.10%, which the script gives too with the partitions
-uncharged. The figures are estimates: they rest on the table macros' Liberty power (4.1 mW each in
+These come from T49b's whole sign-off run, with its instance powers and P11's 99.13 mW for each
+partition (462.1 mW in all). The figures are estimates: they rest on the table macros' Liberty power (4.1 mW each in
 the query window, with the write clock gated, against the 2.0 mW of the requirements' estimate) and
 on the typical-only, abstract SRAM views. The partition's own drop is 0.509% on VDD and 0.526% on
 VSS (run P11) against its 0.6%.
@@ -389,15 +387,17 @@ Every macro is tested at once with March C- (``w0; up r0 w1; up r1 w0; down r0 w
 1.5 GHz, by an engine in each partition and one for the eight offset-table macros. To run it:
 
 1. Load MBIST_RUN. This clears the status that the TAP holds and requests the run.
-2. Stay in Run-Test/Idle for at least 2 us. On the final netlists of T40 and P9 (release 1.0), done rose 2,577 ``clk_core``
-   cycles (1.72 us) after the ``tck`` edge that loaded MBIST_RUN, and the TAP held the finished status
-   89 ``tck`` cycles (1.78 us at 50 MHz) after it. These counts include the synchronizers.
+2. Stay in Run-Test/Idle for at least 2 us. On the final netlists of T49b and P11, done rose 2,578
+   ``clk_core`` cycles (1.72 us) after the ``tck`` edge that loaded MBIST_RUN, and the TAP held the
+   finished status 89 ``tck`` cycles (1.78 us at 50 MHz) after it. These counts include the
+   synchronizers.
 3. Load MBIST_STATUS and shift out its 73 bits. ``done`` is 1 once every engine has finished, and a pass
    bit is 1 only for a macro that completed March C- without a miscompare.
 
 Loading MBIST_STATUS, or any other instruction, drops the request. The functional logic then leaves reset
 as it does after a core reset, clears its offset table, and the next result carries ``res_tuser``. The
-status stays in the TAP until the next MBIST_RUN or TAP reset.
+status stays in the TAP until the next MBIST_RUN or TAP reset. Loading MBIST_RUN again while it is
+current starts every engine again, and the status reads ``done`` 0 until the restarted run has finished.
 
 .. list-table:: A reset during a run (measured 1 us into the run)
    :header-rows: 1

@@ -673,6 +673,46 @@ router's fault count.
      - 0
      - 9,605.3
      - ``t43_t47_mbist_mends.rst``
+   * - T48
+     - ``bqu_top``
+     - ECO stage, stopped: the RTL of ``4c6e3a9`` on T47's flow
+     - -21.2 after the routed repair (-59.2 routed)
+     - not recorded
+     - -14.4 routed
+     - 20 edges short of tracks at global routing
+     - 55 after routing, over 2,400 in the ECO stage
+     - not recorded
+     - ``t48_t49_mbist_ack.rst``
+   * - T49
+     - ``bqu_top``
+     - GDS: T48's tree with M6 at 0.3 over the east table macros' bands, reset synchronizers exempt from the hold patch's setup room
+     - +7.0 (``clk_core``), -26.7 on the reset pins' maximum delay in the flow SDC; +13.1 at sign-off
+     - -26.7
+     - +6.4; -11.9 at sign-off (capture, ``scan_en``)
+     - none
+     - 0
+     - 9,487.5
+     - ``t48_t49_mbist_ack.rst``
+   * - T50
+     - ``bqu_top``
+     - routing, stopped: the reset pins' maximum input delay without a reference pin
+     - not recorded
+     - not recorded
+     - -398.8 after the tree
+     - not reached
+     - not reached
+     - not recorded
+     - ``t48_t49_mbist_ack.rst``
+   * - T49b
+     - ``bqu_top``
+     - GDS: T49's routed database, ECO stage with ``scan_en``'s test-mode hold
+     - +7.0 (``clk_core``), -26.5 on the reset pins' maximum delay in the flow SDC; +13.4 at sign-off
+     - -26.5
+     - +6.5; +6.6 at sign-off
+     - none
+     - 0
+     - 9,487.9
+     - ``t48_t49_mbist_ack.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top

@@ -23,18 +23,18 @@ bqu_top,bench_ideal_cycles_per_query,4.5686
 bqu_top,bench_latency_over_bound,0
 bqu_top,bench_query_end_ns,7949.68
 bqu_top,bench_query_start_ns,6569.72
-bqu_top,cell_area_um2,9633.6
+bqu_top,cell_area_um2,9490.19
 bqu_top,core_area_um2,113282
 bqu_top,die_area_um2,113282
 bqu_top,die_aspect,1.59514
-bqu_top,excepted_endpoints,2876
+bqu_top,excepted_endpoints,2928
 bqu_top,exceptions,21
-bqu_top,hold_slack_ns,0.002167
+bqu_top,hold_slack_ns,0.006579
 bqu_top,max_delays_ns,0.6667
 bqu_top,period_ns,0.6667
-bqu_top,power_mw,502.204
-bqu_top,setup_slack_ns,0.032393
-bqu_top,synth_cells,42456
+bqu_top,power_mw,462.1
+bqu_top,setup_slack_ns,0.013438
+bqu_top,synth_cells,38884
 bqu_top,throughput_ratio,1.01235
-bqu_top,timed_endpoints,171027
-bqu_top,wire_length_um,746263
+bqu_top,timed_endpoints,171280
+bqu_top,wire_length_um,732386
