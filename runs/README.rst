@@ -713,6 +713,16 @@ router's fault count.
      - 0
      - 9,487.9
      - ``t48_t49_mbist_ack.rst``
+   * - R2
+     - both levels
+     - release 1.1: ``make release`` on a clean checkout of ``47f0aa3`` (P11 and T49b)
+     - +25.3 and +13.4 at sign-off
+     - 0
+     - +0.02 and +6.6 at sign-off
+     - n/a
+     - 0
+     - 9,200.6 and 9,490.2
+     - ``r2_release.rst``
    * - F3
      - both levels
      - RTL: bench and mutants, coverage at the top

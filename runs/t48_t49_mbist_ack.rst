@@ -1,12 +1,13 @@
-T48 and T49: the MBIST status answers the latest request, and the east corridors
-================================================================================
+T48 to T50: the MBIST status answers the latest request, and the east corridors
+===============================================================================
 
 A load of MBIST_RUN while the previous run's ``done`` was crossing into ``tck`` cleared the status,
 and the rise then left ``u_tap.u_done_sync`` and was copied as the end of the new run: the status read
 ``done`` 1 with every pass bit 0 until the restarted run ended. The TAP tied the copy to any
 MBIST_RUN since the last ``trst_n`` rather than to the run that the latest load requested. The mend
 (``4c6e3a9``) changes the top alone, so the partition's layout (P11) stays, and the top was laid out
-again: T48 on the flow as it stood, T49 after two changes to it.
+again: T48 on the flow as it stood, T49 and T49b after changes to it, and T50 as a trial that was
+stopped.
 
 The mend
 --------
