@@ -7,7 +7,7 @@ fabric and the query producer on its west side and the result consumer on its ea
 registers are specified in the interface specification (*Crestview-BQU interface*), and these notes add
 what the chip needs to provide and to expect. The outline is that of the partition's run P9 and the top's run T40, and
 is unchanged in runs P11 and T49b. The clock figures come from T40 with P9, and the drop from T49b with
-P11. Release 1.1 signs both levels off (see the README). Figures that rest on the SRAM macros are estimates, because the
+P11. The design is not signed off (see the README). Figures that rest on the SRAM macros are estimates, because the
 macros are abstract views with a typical timing view only (see Estimates below).
 
 Hand-off views
